@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan, and the fixed plan was reviewed again in the same way. Every row is a fault
+shown with a concrete case. The first ten rows come from the review of the plan and the
+last six from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 24 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - Band bypass depth
+     - The bypass compared only with S and W. An update of carrier 1 started three cycles
+       after the read-clear of its element read on the edge that writes the zero and added
+       onto carrier 0's sum.
+     - high
+     - S compares with W and with the two operations written at the last two edges, and
+       the newest match wins.
+     - bench run review_cases (read-clears at distance 1, 2 and 3, read after a
+       last-antenna update, bypass distances counted), bench run backpressure
+   * - Tail latency and pacing
+     - At full rate the last tap arrives near cycle 256 and the band ends near 36,300, a
+       tail of about 36,000 cycles. With carrier 1 sent first it waited behind carrier 0.
+     - high
+     - Work follows completion order, and ``chan_tready`` holds the input one antenna
+       ahead of the lanes, which bounds the tail near 4,900 cycles at any rate.
+     - bench runs workload and paced (tail against 7,000), bench run review_cases
+       (carrier 1 first, interleaved carriers finish)
+   * - Reset of one domain
+     - A ring reset after a completed write cleared the request toggle, and the core
+       took it as a new request with reset data. A core reset during a pending write
+       returned an acknowledge or replayed the write.
+     - high
+     - Four-phase handshake. The ring side sees a core reset through a synchronizer and
+       drops and counts the pending transfer. The core side is never reset by the ring
+       reset (see ring reset in the core domain). Both resets last at least 320 ns.
+     - bench run resets (each reset alone in every cycle of a ring read and write,
+       access in the first cycle after release, both resets from a random state)
+   * - Core reset mid-slot and malformed input
+     - After a core reset in mid-block the taps landed at the wrong index and the fixed
+       antenna order waited for a block that never came. An early, doubled or missing
+       strobe or a missing or repeated antenna ended in the same state.
+     - high
+     - The input discards until the first strobe, every strobe closes the window, an
+       incomplete carrier is abandoned and a malformed or repeated block dropped, each
+       with a status bit.
+     - bench runs resets and slot_faults (each fault followed by a clean slot whose band
+       is checked)
+   * - Exponent from the rounded maximum
+     - A maximum of 65,535 got a shift of 1. 32,767.5 rounds to 32,768, which wraps to
+       -32,768 and gives the solver a negative diagonal.
+     - medium
+     - The exponent is the smallest shift for which every rounded mantissa fits, found
+       from the rounded block maximum and minimum.
+     - bench run exponent (each shift's rounding boundary, positive and negative, on I
+       and Q), reference model
+   * - LANES and floorplan
+     - Setting ``LANES`` to reach the cell count can give five or six lanes and eight or
+       nine macros, which the floorplan does not hold.
+     - medium
+     - None. Four to six lanes are accepted and extra lanes shorten the slot. Column
+       banks, floorplan and outline follow ``LANES``.
+     - runs/ record of the first synthesis (count by unit, ``LANES`` decision)
+   * - Turned macro met4 stripes
+     - The turned estimate memory has horizontal met4 supply stripes that the block's
+       met4 straps cannot reach, so its supply was left unconnected.
+     - medium
+     - The grid script places met5 straps on the stripes of every turned macro.
+     - unconnected supply check and floorplan check in CI, grid and IR drop at sign-off
+   * - Delay-cell ceiling for the ECO
+     - Replacing one delay cell takes about six buffers, so more than about 280 delay
+       cells in the frozen netlist use up the 1,900 changes the ECO may make before any
+       repair for the higher wire capacitance.
+     - medium
+     - The frozen netlist holds at most 250 cells of the banned families, recorded in
+       every run.
+     - runs/ table (banned-family count at every layout, ECO changed-instance count)
+   * - Lane copies of the broadcast register
+     - Flat synthesis merged the lanes' equal copies of the broadcast register, leaving
+       one register to drive about 100 multiplier inputs across the middle of the die.
+     - medium
+     - Every lane keeps its own ``broadcast_q``, which synthesis must not merge, and
+       registers its products before the accumulate.
+     - runs/ record of synthesis (kept registers), placed timing of the broadcast paths
+       at the slow corner
+   * - 34-slot schedule claim
+     - The plan claimed 34 slots (2,014 cycles) per antenna at K = 16 and four lanes.
+       The pairs inside a lane and between two lanes cannot all be balanced, so at least
+       35 are needed.
+     - low
+     - Claim withdrawn. The baseline of 40 slots (2,200 cycles) meets the throughput
+       target.
+     - schedule table of the reference model, bench run mixed_k (cycles for every K),
+       bench run workload (slot cycles)
+   * - Abandoned carrier
+     - A carrier abandoned after some of its antennas were accumulated left partial sums
+       in the band memories, and the next carrier added onto them.
+     - high
+     - All 512 words are cleared before the next carrier's first update.
+     - bench run slot_faults (carrier abandoned after accumulated antennas, next band
+       checked)
+   * - Second carrier let in early
+     - Once the last antenna of carrier 0 had started, no block of the carrier in
+       process was waiting, so all eight blocks of carrier 1 entered at once and its tail
+       grew to about eight antennas of lane time.
+     - high
+     - ``chan_tready`` is also held at a block boundary while the carrier in process has
+       all eight blocks and any complete block waits.
+     - bench runs workload and review_cases (tail against 7,000)
+   * - One active code set
+     - Work of one slot still running at the next strobe took the new slot's codes and
+       K from the single active set.
+     - high
+     - One active set per estimate buffer, loaded at the strobe that opens the buffer's
+       window.
+     - bench run mixed_k (codes and K change every slot while the previous slot runs)
+   * - Block held across the strobe
+     - A block of slot N held back by pacing was presented before strobe N+1, accepted
+       after it and taken into slot N+1.
+     - high
+     - A block presented or started in or before the strobe cycle belongs to the
+       closing window and is discarded. No port changes. The estimator presents no block
+       of slot N+1 before the cycle after the strobe.
+     - bench run slot_faults (block held across the strobe, LATE_BLOCK)
+   * - Ring reset in the core domain
+     - The ring reset cleared core handshake flops asynchronously, so a ring reset during
+       a core write could change the held address or data while the core used them.
+     - high
+     - Four-phase handshake. The core side is never reset by the ring reset, and the held
+       address and data are not reset. The core reset reaches the ring side through a
+       synchronizer.
+     - bench run resets (ring reset in every cycle of a write)
+   * - Convolver scaling
+     - The scaling of the 17-bit convolver sums to 12 bits was undefined. A full-scale
+       estimate with every chip -1 gives 32,768, which overflows after division by 16.
+     - high
+     - Division by 16, round to nearest even and saturation to -2048..2047.
+     - bench run review_cases (full-scale estimates, chips +1 and -1), reference model

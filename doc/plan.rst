@@ -1,0 +1,626 @@
+Praxidike-SMG
+=============
+
+Praxidike-SMG builds the banded system matrix for TD-SCDMA joint detection in one
+sector of the smart-antenna baseband chip. In every uplink timeslot it takes the
+channel estimates of eight antennas on two carriers, forms the combined response of
+every active user on every antenna, and sums the band of the Gram matrix of those
+responses over the antennas. The band leaves in block floating point. The block is one
+level, implemented flat on sky130hd at 76.8 MHz with about 38,000 cells and seven SRAM
+macros. Its top module is ``praxidike_smg``, and the units below are a logical
+hierarchy only.
+
+Ports, streams, registers and reset behaviour are specified in the interface
+specification.
+
+
+Terms and sizes
+---------------
+
+========== ===================== ==================================================
+Symbol     Value                 Meaning
+========== ===================== ==================================================
+K          1 to 16 per carrier   active users, set over the register ring
+Q          16                    chips per symbol (spreading factor)
+W          16                    channel taps per antenna
+N          31                    samples of a combined response (Q + W - 1)
+A          8                     receive antennas
+L          4 (4 to 6)            MAC lanes, top-level parameter ``LANES``
+T          13.0208 ns            core clock period (76.8 MHz, 60 times 1.28 Mcps)
+slot       51,840 cycles         one 675 us timeslot at the core clock
+========== ===================== ==================================================
+
+The band of one carrier is the Hermitian main block, K(K+1)/2 elements, and the first
+off-diagonal block, K*K elements. At K = 16 that is 136 + 256 = 392 complex elements.
+One antenna of one carrier costs 136 x 31 + 256 x 15 = 8,056 complex multiply-accumulates
+at K = 16, and one carrier 64,448.
+
+A work item is one (carrier, antenna) block of estimates on its way through the
+convolver and the lanes. The carrier in process is the carrier whose work items the
+lanes are running or will run next.
+
+
+Arithmetic
+----------
+
+Codes
+~~~~~
+
+Each carrier has a scrambling code of 16 chips with 2 bits a chip. The value s stands
+for j^s, so the chips take the values +1, +j, -1 and -j. Each user has a 16-bit
+channelization code in which bit q = 1 negates chip q. The composite chip of user k is
+
+.. math::
+
+   c_k[q] = j^{(s_q + 2\,ch_k[q]) \,\mathrm{mod}\,4}
+
+so multiplying by a chip needs no multiplier. Multiplying by j maps x + jy to -y + jx.
+
+Combined response and its scaling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate of antenna a is h_a[w], w = 0..15, with 12-bit signed I and Q. The
+combined response of user k is
+
+.. math::
+
+   B_k[n] = \sum_{q=0}^{15} c_k[q]\, h_a[n-q], \qquad n = 0 \ldots 30
+
+where terms with n - q outside 0..15 are zero. The sum is exact, and I and Q each lie
+within -32768..32768 (17 bits signed). The convolver stores it as
+
+.. math::
+
+   b_k[n] = \mathrm{sat}_{12}(\mathrm{rne}(B_k[n] / 16))
+
+separately on I and Q. rne rounds to nearest with ties to even, and sat12 clamps to
+-2048..2047. At full scale every tap is -2048 - j2048. With every chip +1, B[15] is
+-32768 - j32768 and b[15] is -2048 - j2048 without saturation. With every chip -1,
+B[15] is +32768 + j32768, which divides to 2048 and saturates to 2047 + j2047. Ties go
+to even, so B = 40 gives 2.5 and stores 2, and B = 56 gives 3.5 and stores 4.
+
+Band elements
+~~~~~~~~~~~~~
+
+The band elements of one carrier are summed over the eight antennas in 32-bit two's
+complement:
+
+.. math::
+
+   M(i, j) = \sum_{a} \sum_{n=0}^{30} \overline{b_i[n]}\, b_j[n], \qquad 0 \le i \le j < K
+
+   O(i, j) = \sum_{a} \sum_{n=0}^{14} \overline{b_i[n+16]}\, b_j[n], \qquad 0 \le i, j < K
+
+Here b_i and b_j are the responses on antenna a. The off-diagonal element is the overlap
+of symbol m of user i with symbol m + 1 of user j. For x = xr + j xi and y = yr + j yi, conj(x) y has real part xr yr + xi yi and
+imaginary part xr yi - xi yr. Each part is bounded by 2 x 2048 x 2048 x 31 x 8 =
+2,080,374,784, which is below 2^31, so the 32-bit sums never overflow.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+Each carrier's band leaves as two blocks, the main block and the off-diagonal block.
+Every block has one 5-bit exponent s, shared by all of its I and Q values, and each
+value x leaves as the 16-bit mantissa rne(x / 2^s). The shared scale follows the
+block-scaled formats in *Numerical Representation, Arithmetic, and Precision* (section
+1.2.1, Numerical Representation, Arithmetic Circuits, and Precision Contracts) and the
+shared scale factor in *Fractional-Exponent Floating-Point Numbers* (section 3, Number
+representation). Rounding is round to nearest with ties to even, the default mode
+described in *Floating-Point Formats and Software Emulation* (section Introduction to
+the floating-point standard).
+
+The exponent is the smallest s in 0..17 for which every rounded mantissa of the block
+fits in -32768..32767. Because rounding can carry a value over the limit, s is taken
+from the rounded extremes and not from the magnitude alone. The accumulator tracks the
+largest value (max) and the smallest value (min) over every I and Q of the block, and s
+is the smallest shift with rne(max / 2^s) <= 32767 and rne(min / 2^s) >= -32768.
+
+============ ===== ===============================================
+Extreme      s     Reason
+============ ===== ===============================================
+max 32767    0     fits unshifted
+max 32768    1     32768 does not fit
+max 65533    1     32766.5 rounds to 32766
+max 65535    2     32767.5 rounds to 32768, which does not fit
+min -32768   0     fits unshifted
+min -65536   1     -32768 fits
+min -65537   1     -32768.5 rounds to the even -32768
+min -65538   2     -32769 does not fit
+============ ===== ===============================================
+
+A shift of 1 for a maximum of 65,535 would wrap the diagonal to -32768 and hand the
+solver a negative power, which is why the rounded value decides.
+
+In hardware rne(x / 2^s) is an arithmetic right shift by s with round bit x[s-1] and
+sticky bit OR(x[s-2:0]). The shifted value is incremented when the round bit is set and
+either the sticky bit or the shifted value's least significant bit is set. The
+convolver uses the same rule with s = 4 before it saturates.
+
+
+Units and data flow
+-------------------
+
+Estimates enter on the west, are stored, convolved with each user's code into the
+column banks, multiplied in the lanes, accumulated into the band memories and leave on
+the east.
+
+====================== ============================ ====================================
+Unit                   Instance                     Function
+====================== ============================ ====================================
+input stage            ``u_input``                  AXI4-Stream slave for the estimates,
+                                                    writes the estimate memory, checks
+                                                    block framing, keeps the slot window,
+                                                    paces ``chan_tready``
+sequencer              ``u_seq``                    orders the work items by completion
+                                                    and runs the lane schedule
+code convolver         ``u_conv``                   reads the 16 taps of a work item and
+                                                    forms b_k[n] for every user, one
+                                                    sample a cycle, with a 16-term adder
+                                                    tree, then scales to 12 bits
+column stager          ``u_stager``                 loads one user's 31-sample column
+                                                    into one of two buffers while the
+                                                    other broadcasts to every lane
+MAC lanes              ``u_lane[0..LANES-1]``       one complex multiply-accumulate a
+                                                    cycle each, 12-bit operands, 32-bit
+                                                    accumulators
+band accumulator       ``u_band``                   adds lane partials into the band
+                                                    memories by read-modify-write,
+                                                    tracks the block extremes, serves
+                                                    the readout
+output stage           ``u_bfp``                    computes the exponents, rounds the
+                                                    mantissas, AXI4-Stream master
+ring node              ``u_ring``                   frame decode and forwarding in the
+                                                    ring domain, ring side of the
+                                                    register handshake
+registers              ``u_regs``                   core side of the handshake, shadow
+                                                    and active code sets, status
+reset synchronizers    ``u_rst_core``,              asynchronous assertion, two-flop
+                       ``u_rst_ring``               release per domain
+memory wrappers        ``u_chest``, ``u_colbank``,  one macro each, instance ``u_macro``
+                       ``u_band_i``, ``u_band_q``   inside the wrapper
+====================== ============================ ====================================
+
+User k lives in lane k mod L as local user k div L, so a small K still spreads over
+every lane. For each work item the convolver reads the 16 taps from the estimate memory
+into its tap register and writes b_k[n] for k = 0..K-1 and n = 0..30 into the
+next-antenna half of the column banks, K x 31 cycles in all. It uses the codes and K of
+the active code set that belongs to the item's estimate buffer. The lanes meanwhile work
+on the current half. The half toggles with every work item, so convolution of one
+antenna overlaps the lane work of the antenna before it.
+
+The stager broadcasts the columns j = 0..K-1 one sample a cycle on a bus that every lane
+registers into its own copy, ``broadcast_q``. Synthesis must keep these copies apart,
+because a merged register would drive about a hundred multiplier inputs across the
+middle of the die. Each lane reads its own user's samples from port 1 of its column bank,
+conjugates them, multiplies by the broadcast sample, registers the product and
+accumulates it. At the end of a slot each busy lane hands a partial (element, I, Q) to
+the band accumulator. The accumulator starts one operation a cycle, and a slot lasts at
+least 15 cycles, so the partials of one slot are sent during the next.
+
+The band accumulator adds every partial into the band memories. During the eighth
+antenna of a carrier it tracks the block extremes of the new sums, and when the last
+partial is written the output stage computes the two exponents and reads the band out
+through the same pipeline, clearing each word as it goes.
+
+Clock gates are placed on register groups that share one enable across 16 or more flops:
+the code register sets, the stager buffers, the convolver tap register and the idle
+lanes. Each is a ``praxidike_clock_gate`` wrapper (ports ``clk``, ``enable``,
+``test_enable``, ``gated_clk``) around ``sky130_fd_sc_hd__sdlclkp``. Every crossing between
+the clock domains goes through a ``praxidike_sync`` two-flop synchronizer (ports ``clk``,
+``rst_n``, ``d``, ``q``) or is qualified by one of its outputs.
+
+
+Lane schedule
+-------------
+
+The lanes take the columns j = 0..K-1 in order. The stager loads column j, 31 samples
+of b_j from bank j mod L at local user j div L, into one buffer while the other
+broadcasts column j - 1.
+
+Column j has a main phase of m_j = floor(j / L) + 1 slots of 31 cycles. In main slot s
+lane l computes M(i, j) with i = sL + l when i <= j and idles otherwise. The off phase
+follows, with ceil(K / L) slots of 15 cycles. In off slot s lane l computes O(i, j) with
+i = sL + l when i < K and idles otherwise. A main slot sweeps n = 0..30 with the lane
+reading b_i[n] against the broadcast b_j[n]. An off slot sweeps n = 0..14 with the lane
+reading b_i[n + 16] against the broadcast b_j[n]. All lanes start every slot together,
+so one broadcast index serves them all. Slots follow one another without an idle cycle
+unless the band accumulator stalls the lanes.
+
+The lane cycles per antenna are
+
+.. math::
+
+   C(K) = \sum_{j=0}^{K-1} \left( 31 \left( \lfloor j/L \rfloor + 1 \right)
+          + 15 \left\lceil K/L \right\rceil \right)
+
+and a carrier takes 8 C(K). At K = 16 and L = 4 an antenna takes 40 main slots and 64
+off slots, 1,240 + 960 = 2,200 cycles, and the lanes are busy 8,056 of 8,800 lane-cycles
+(92%). Turning some main elements to column i and lane(j) could save main slots, but
+never below 35 at L = 4, because the six pairs inside a lane and the sixteen between two
+lanes cannot all be balanced. The baseline is kept because it meets the throughput
+target.
+
+The table was computed from the formula above. The reference model gives the same table
+with ``python3 model/praxidike_model.py schedule``.
+
+==== ========== ========== ========== =====================
+K    C(K), L=4  C(K), L=5  C(K), L=6  slot (16 C(K)), L=4
+==== ========== ========== ========== =====================
+1    46         46         46         736
+2    92         92         92         1,472
+3    138        138        138        2,208
+4    184        184        184        2,944
+5    336        230        230        5,376
+6    428        397        276        6,848
+7    520        489        458        8,320
+8    612        581        550        9,792
+9    870        673        642        13,920
+10   1,008      765        734        16,128
+11   1,146      1,053      826        18,336
+12   1,284      1,191      918        20,544
+13   1,648      1,329      1,236      26,368
+14   1,832      1,467      1,374      29,312
+15   2,016      1,605      1,512      32,256
+16   2,200      2,014      1,650      35,200
+==== ========== ========== ========== =====================
+
+The last column counts both carriers at equal K, without convolution, stalls or readout.
+
+
+Memories
+--------
+
+All memories are sky130 1RW+1R macros behind wrapper modules. Port 0 is read-write and
+port 1 is read-only. The macro samples its inputs at the rising edge and gives read data
+after the falling edge, and the wrapper captures it at the next rising edge. Every macro
+input is driven straight from a register and every output is captured straight into a
+register, because only a typical view of the macros exists and the slow-corner read
+time is an estimate. Port 0 writes use ``wmask0`` = 4'hf. A port 0 write and a port 1
+read of the same address in one cycle leave the read undefined, and the design never
+uses such a read.
+
+================ ================================== ================================= ==========================
+Instance         Macro                              Address                           Word
+================ ================================== ================================= ==========================
+``u_chest``      sky130_sram_2kbyte_1rw1r_32x512_8  {buffer, carrier, antenna[2:0],   {8'b0, I[11:0], Q[11:0]}
+                                                    tap[3:0]}
+``u_colbank[l]`` sky130_sram_1kbyte_1rw1r_32x256_8  {half, local_user[1:0],           {8'b0, I[11:0], Q[11:0]}
+                                                    sample[4:0]}, sample 0..30
+``u_band_i``     sky130_sram_2kbyte_1rw1r_32x512_8  {block, i[3:0], j[3:0]}           32-bit signed sum, I
+``u_band_q``     sky130_sram_2kbyte_1rw1r_32x512_8  {block, i[3:0], j[3:0]}           32-bit signed sum, Q
+================ ================================== ================================= ==========================
+
+================ ========================================== ==============================
+Instance         Port 0                                     Port 1
+================ ========================================== ==============================
+``u_chest``      input stage writes                         convolver reads
+``u_colbank[l]`` convolver writes the next half, stager     lane l reads the current half
+                 reads the current half                     every cycle
+``u_band_i/q``   accumulator writes sums and zeros          accumulator reads for updates
+                                                            and readout
+================ ========================================== ==============================
+
+The estimate memory holds two buffers of 2 carriers x 8 antennas x 16 taps, one for the
+open slot window and one for the work of the slot before. Column bank l holds the users
+k with k mod L = l, at most four at L = 4 to 6, for the current and the next antenna.
+The band memories hold one carrier at a time. Main element (i, j), i <= j, is at
+{0, i, j} and off-diagonal element (i, j) at {1, i, j}, so 392 of the 512 words are used
+at K = 16. The column banks follow ``LANES``, so five or six lanes add one or two macros.
+
+The code sets sit in flops. Each carrier has a 16-chip scrambling code of 2 bits a chip
+and 16 channelization codes of 16 bits, plus a 4-bit user count. There is one shadow set
+written over the ring and one active set per estimate buffer. One set is 2 x (32 + 256) =
+576 code flops, and the three sets hold 1,728 besides the counts.
+
+
+Band accumulator
+----------------
+
+The accumulator starts one operation a cycle: UPDATE adds a lane partial to an element,
+READCLEAR reads an element for the output stage and writes zero, and CLEAR writes zero.
+Each operation passes four stages:
+
+====== ===========================================================================
+Stage  Action
+====== ===========================================================================
+A      read address registered, sampled by both band macros at the next edge
+R      read data after the falling edge, captured at the next rising edge
+S      same-address bypass and 32-bit add on I and Q, one cycle
+W      result registered and presented to port 0, written at the next edge
+====== ===========================================================================
+
+An operation started at cycle t samples its read at edge t + 1 and its write at edge
+t + 4. A later operation on the same address started at t + 1 or t + 2 would read the old
+word, and one started at t + 3 reads on the edge that writes, which the macro leaves
+undefined. Stage S therefore compares its address with the operation in W and with the
+two operations written at the last two edges, and takes the newest match. A READCLEAR or
+CLEAR supplies zero to later matches. From a distance of four cycles the macro returns
+the written word.
+
+After core reset the accumulator clears all 512 words before it takes the first update.
+A finished carrier is read out by READCLEAR in output order, which is increasing address
+within each block and the main block first, so the next carrier accumulates into a
+cleared band. An UPDATE of the next carrier to element e waits until the readout has
+passed e, which is an address comparison, and the lanes stall rather than overtake it.
+The bypass is used at every carrier change, when a waiting update starts one to three
+cycles behind the read-clear of its element, and when the readout reaches an element
+just updated by the last antenna.
+
+When a carrier is abandoned after some of its antennas were accumulated, the rest of its
+work is discarded in the convolver, the lanes and the update pipeline. Any readout
+already running finishes, and all 512 words are cleared before the next carrier's first
+update.
+
+
+Input, windows and pacing
+-------------------------
+
+Every slot strobe closes the receive window of the slot before and opens a window on the
+estimate buffer that the last opened window did not use. A window whose buffer is still
+in use by older work is not opened, and its blocks are discarded. A carrier whose window
+closes with fewer than eight complete blocks is abandoned. A block presented or started
+in or before the strobe cycle belongs to the closing window, so a block that pacing held
+across the strobe is discarded and never mixes two slots. The interface specification
+gives the exact rules for every kind of block, including late and malformed ones.
+
+Work follows completion. The carrier whose first block completes first is processed
+first, its antennas in the order in which they complete, whether or not the carrier is
+complete yet. The eighth antenna processed is the last, on which the block extremes are
+tracked. When the lanes have finished the eighth antenna of the carrier in process, the
+next carrier in process is the one whose earliest waiting block completed first.
+
+``chan_tready`` is held low at a block boundary while a complete block of the carrier in
+process waits for the lanes, and also while the carrier in process has all eight blocks
+and any complete block waits. The input therefore runs at most one antenna ahead of the
+lanes within the carrier in process, which bounds the tail latency at any arrival rate
+for the sending orders given under Throughput and latency.
+No order of blocks can stop the block, because the block that holds the input back
+always belongs to the carrier in process or runs next.
+
+
+Code sets and register ring
+---------------------------
+
+The ring writes a shadow code set. Each slot strobe that opens a window on estimate
+buffer b copies the shadow set into active set b, and every work item uses the active
+set of its own buffer in the convolver, the lanes and the readout. A new user count or
+code therefore takes effect for the next slot that opens a window, and never changes
+under work already running. A core reset clears the shadow set and both active sets,
+which gives one user per carrier with every chip +1. A ring reset leaves them as they
+are.
+
+The ring is a daisy chain of 8-bit hops with valid and frame flags on its own clock.
+A frame is seven bytes: a hop count, a command, a register address and four data bytes,
+most significant first. The node forwards every byte one ring cycle later and decrements
+the hop count, and a frame that arrives with hop count 0 is addressed to this node, so
+the three instances on one chip need no strap pins. Writes and reads cross to the core
+through a four-phase handshake, and reads are posted, so a read frame returns the result
+of the read before it.
+
+============= ========= ===========================================================
+Address       Name      Contents
+============= ========= ===========================================================
+0x00          ID        block identifier
+0x01          STATUS    sticky event bits and the SYNCED flag
+0x02          DROPS     ring transfers dropped by a core reset or while busy
+0x03          USERS     K - 1 for each carrier
+0x04, 0x05    SCRAM0/1  scrambling code of carrier 0 and 1
+0x10 to 0x17  CHAN0     channelization codes of carrier 0
+0x18 to 0x1F  CHAN1     channelization codes of carrier 1
+============= ========= ===========================================================
+
+The status bits are ABANDONED, BAD_LENGTH, REPEATED, LATE_BLOCK and WINDOW_SKIPPED, set
+by the core and cleared by writing 1, and SYNCED, which is set once a strobe has been
+seen since core reset. Field layouts, access types, reset values and byte timing are in
+the interface specification.
+
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ======================== =====================================
+Clock      Port       Period (func)            Domain
+========== ========== ======================== =====================================
+core_clk   core_clk   13.0208 ns (76.8 MHz)    everything but the ring node
+ring_clk   ring_clk   80 ns (12.5 MHz)         ring node and its side of the
+                                               register handshake
+========== ========== ======================== =====================================
+
+The clocks are asynchronous to each other. The crossings are the request of the register
+handshake with its held write flag, address and data, the acknowledge and read data back,
+the core reset level into the ring domain and the two reset releases. Each path between
+the domains is bounded by a maximum delay with a written reason.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously and
+released through its own two-flop synchronizer (``u_rst_core``, ``u_rst_ring``), and
+each resets its own domain only.
+
+A core reset clears the core, including the shadow and active code sets and the status
+register. The ring side sees it through a ``praxidike_sync`` of ``core_rst_n`` in the ring
+domain as a level (core down). While core down is seen the ring side holds its request
+low, and a transfer that was pending is dropped and counted. No transfer is replayed
+after the core leaves reset.
+
+A ring reset clears the ring side, so its request is low. The core side of the handshake
+never sees ``ring_rst_n`` and is never reset by it. The four-phase handshake returns to
+idle by itself, because the core sees the request fall and drops its acknowledge. The
+held write flag, address and data are not reset, so a core write in flight at the ring
+reset completes with stable data. The core's shadow, active and status registers are
+untouched.
+
+Both resets must be held for at least four ring periods (320 ns, 25 core cycles). For a
+core reset, the ring side needs up to three ring periods to see core down through its
+synchronizer and drop its request. The request must be low before the core leaves reset,
+or the core would take a pending request as new and perform it twice. For a ring reset,
+the core side must see the request fall and drop its acknowledge, which takes a few core
+cycles, and the ring synchronizer needs two ring edges. Four ring periods cover both.
+320 ns is 24.6 core cycles, rounded up to 25.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+====== ===================== ================== =================================
+Mode   Clocks                Control inputs     Use
+====== ===================== ================== =================================
+func   13.0208 ns, 80 ns     scan_mode = 0,     operation
+                             scan_en = 0
+shift  both 50 ns (20 MHz)   scan_mode = 1,     scan shift from the tester
+                             scan_en = 1
+====== ===================== ================== =================================
+
+The flow inserts full scan in eight chains whose lengths differ by at most 10%. A chain
+that changes clock domain does so once, through a lockup latch. ``scan_en`` is the test
+enable of every clock gate, so every gated flop shifts. In scan mode both reset
+synchronizers are bypassed and the resets come straight from the ports. The RTL ties
+``scan_out`` low and leaves ``scan_in`` unconnected until the chains are stitched.
+
+
+Throughput and latency
+----------------------
+
+Both carriers at K = 16 must finish within 38,000 cycles of the slot strobe when the
+estimator sends as fast as ``chan_tready`` allows and ``band_tready`` stays high. The
+last band beat must leave within 7,000 cycles of the last accepted tap of the last
+antenna. The slot is 51,840 cycles.
+
+=========================================== ============ ==========================
+Step                                        Cycles       Derivation
+=========================================== ============ ==========================
+first convolution                           about 530    16 beats in, 16 tap reads,
+                                                         16 x 31 samples, pipeline
+lanes, both carriers                        35,200       2 x 8 x 2,200
+stalls at the carrier change and pipelines  about 350    updates of carrier 1
+                                                         wait on the readout of
+                                                         carrier 0
+last readout                                420          2 + 136 + 256 beats and
+                                                         the pipeline
+total                                       about 36,500 target 38,000
+=========================================== ============ ==========================
+
+The margin is about 1,500 cycles (4%) at K = 16. The stall at the carrier change is
+bounded by the length of one readout, because once the readout has passed an element no
+update waits on it.
+
+Pacing keeps the input at most one antenna ahead of the lanes. When the last tap of the
+last antenna arrives, the antenna before it may have just started in the lanes, so the
+worst tail is about 2,200 + 2,200 + 500 = 4,900 cycles. That is two antennas of lane
+time followed by the update pipeline, the exponents and the readout. The margin to 7,000 is 2,100 cycles.
+When the estimator is slower than the lanes the antenna before has already finished, and
+the tail is about 530 + 2,200 + 500 = 3,200.
+
+The bound holds when the estimator sends the slot carrier by carrier, in either carrier
+order, or alternates between the carriers. Pacing does not hold back the other carrier
+while the carrier in process is incomplete and none of its blocks waits. A sender that
+sends all of one carrier before the last block of the other therefore sees that block
+followed by up to nine antennas of lane time, about 20,000 cycles.
+
+
+Floorplan and power
+-------------------
+
+The outline is a 4:3 rectangle, width to height, at 48% utilization, counted as standard
+cells, taps and macros over the core area, which is the definition the flow and sign-off
+use. The data flows west to east.
+
+=================== =====================================================================
+Region              Contents
+=================== =====================================================================
+west                input stage at the channel pins, and ``u_chest`` turned by 90
+                    degrees clockwise (R270) so that its write port faces the input stage
+                    and its read port faces the convolver
+center-west         convolver and code registers, with the ring node and register
+                    crossing below them at the south edge beside ``slot_strobe``
+center              the four column banks in two rows of two with their read ports facing
+                    the middle, lanes and stager in the
+                    strip between the rows, write ports facing out with a routing channel
+                    to the die edge
+east                ``u_band_i`` above and ``u_band_q`` below the accumulator, read ports
+                    facing it, and the output stage at the band pins
+=================== =====================================================================
+
+Every macro has port 0 on its bottom edge and port 1 on its top edge. The estimate
+memory's ports must face west and east, so it is the only macro that is turned. The top
+row of column banks and ``u_band_i`` are mirrored about the horizontal axis so that their
+read ports face down. Pins are placed by edge:
+the channel stream on the west, the band on the east, the ring, ``slot_strobe``, clocks
+and resets on the south and the scan ports on the north.
+
+Macros keep 60 um channels between each other and keep-out halos around them, and sit
+on the manufacturing grid and on the met4 and met5 track grids. Signals route on met1 to
+met4. The power grid is met1 rails, vertical met4 straps and horizontal met5 straps, with
+the block's supply pins on met5, the layer of the chip grid. The met4 straps stop at the
+macro halos and the met5 straps cross the macros. An unturned macro has vertical met4
+supply stripes, which the met5 straps cross and connect to by vias. The turned estimate
+memory has horizontal stripes parallel to the met5 straps, so the grid script places a
+met5 strap on each of its stripes. Static IR drop must stay within 3% of the supply on
+each rail, with 4 mW taken for each macro accessed every cycle.
+
+
+Sizes and margins
+-----------------
+
+============================= ============================== =============================
+Quantity                      Value                          Derivation
+============================= ============================== =============================
+macro area                    1.62 mm2                       3 x 683.1 x 416.54 um +
+                                                             4 x 479.78 x 397.5 um
+cell area                     about 0.45 mm2                 38,000 cells at about 12 um2
+                                                             with taps
+core area                     about 4.3 mm2                  (1.62 + 0.45) / 0.48
+core outline                  about 2,400 x 1,800 um         4:3 at 4.3 mm2
+width in macros and channels  2,179 um                       416.54 + 2 x 479.78 + 683.1
+                                                             + two 60 um channels
+width left                    about 220 um                   convolver column, chest and
+                                                             band clearances to the edges
+lane strip                    about 1,020 x 500 um           holds lanes and stager (about
+                                                             23,500 cells) near 55% local
+                                                             density
+ECO change limit              about 1,900 instances          5% of 38,000
+banned-family ceiling         250 cells                      about 7 changes each, 1,750
+                                                             at the ceiling
+============================= ============================== =============================
+
+The width is the tight dimension. The convolver column between the estimate memory and
+the column banks and the clearances at the west and east edges share about 220 um. The
+input stage therefore keeps only its write registers between the estimate memory and the
+west edge and sits above and below the memory for the rest. Outside the macros the cells
+fill about 17% of the core on average and about 55% in the lane strip, the densest
+region, so the ECO's upsizing has room. Its limit is the number of changed instances.
+
+The late kit update bans the dlygate4sd, dlymetal6s and clkdlybuf4s families and the
+drive-1 a2111oi, o2111ai and a41oi cells, and raises wire capacitance on met1 to met4.
+The ECO may change under 5% of the instances, about 1,900. Replacing one delay cell with
+plain buffers for the same hold delay at the fast corner takes about six buffers, about
+seven changed instances with the removed cell, so about 280 delay cells would use the
+whole change limit before any repair for the higher wire capacitance. The frozen
+netlist therefore holds at most 250 cells of the banned families, and every run records
+the count. A banned drive-1 logic cell is replaced one for one, but even 250 delay cells
+would take about 1,750 changes and leave about 150 for the repair, so hold repair in the
+frozen flow uses plain buffers wherever it can.
+
+
+Size and lanes
+--------------
+
+=============================== ==============
+Unit                            Planned cells
+=============================== ==============
+input stage and sequencer       1,500
+convolver                       4,000
+registers, ring and crossings   3,800
+stager                          3,500
+lanes (4)                       20,000
+band accumulator                2,500
+output stage                    2,000
+reset, clock gates, control     700
+total                           38,000
+=============================== ==============
+
+The lanes dominate the size, and ``LANES`` may be set from 4 to 6 to come nearest to
+38,000 cells. Extra lanes are real parallelism that shortens the slot. Every lane brings
+its own column bank, so five or six lanes mean eight or nine macros, and the floorplan
+and outline are then redone. The first synthesis count by unit and the ``LANES``
+decision are recorded in runs/.
