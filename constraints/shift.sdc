@@ -1,0 +1,63 @@
+# clocks
+# the tester drives both clock ports at 20 MHz in phase
+create_clock -name core_clk -period 50.0 [get_ports core_clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAMs have a typical view only, so their own delays get twice the margin
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# modes
+# scan shift: every scan flop takes its scan input, every clock gate is open,
+# and both domain resets come straight from their ports
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# electrical
+# held on the SRAM address and mask pins too, whose own 0.04 ns limit no cell meets
+set_max_transition 0.5 [current_design]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.050 [get_ports band_t*]
+
+# port budgets, 40% of the shift period from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# scan chains
+set_input_delay {*}$core_outside -max 20.0 [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -min 0.2 [get_ports scan_in[*]]
+set_output_delay {*}$core_outside -max 20.0 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
+
+# core ports
+set core_inputs [get_ports {chan_tvalid chan_tdata[*] chan_tuser[*] chan_tlast slot_strobe band_tready}]
+set core_outputs [get_ports {chan_tready band_tvalid band_tdata[*] band_tuser[*] band_tlast}]
+set_input_delay {*}$core_outside -max 20.0 $core_inputs
+set_input_delay {*}$core_outside -min 0.2 $core_inputs
+set_output_delay {*}$core_outside -max 20.0 $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# ring ports
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid ring_in_frame}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid ring_out_frame}]
+set_input_delay {*}$ring_outside -max 20.0 $ring_inputs
+set_input_delay {*}$ring_outside -min 0.2 $ring_inputs
+set_output_delay {*}$ring_outside -max 20.0 $ring_outputs
+set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+# resets
+# the resets are held inactive through shift and switch no clocked path then,
+# but their ports reach every register's clear pin directly in scan mode
+set reset_ports [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 12.0 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
