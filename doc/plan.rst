@@ -605,22 +605,33 @@ frozen flow uses plain buffers wherever it can.
 Size and lanes
 --------------
 
-=============================== ==============
-Unit                            Planned cells
-=============================== ==============
-input stage and sequencer       1,500
-convolver                       4,000
-registers, ring and crossings   3,800
-stager                          3,500
-lanes (4)                       20,000
-band accumulator                2,500
-output stage                    2,000
-reset, clock gates, control     700
-total                           38,000
-=============================== ==============
-
 The lanes dominate the size, and ``LANES`` may be set from 4 to 6 to come nearest to
 38,000 cells. Extra lanes are real parallelism that shortens the slot. Every lane brings
 its own column bank, so five or six lanes mean eight or nine macros, and the floorplan
-and outline are then redone. The first synthesis count by unit and the ``LANES``
-decision are recorded in runs/.
+and outline are then redone.
+
+The first synthesis, at four lanes, gave 25,613 cells, well under the planned 38,000.
+A lane came to about 2,260 cells against the planned 5,000, because its multipliers
+are 12 by 12 bits and its accumulators are shared between the main and off-diagonal
+slots. Five lanes give about 28,300 cells and six give 31,042, so ``LANES`` is set to 6,
+the count nearest to 38,000. The block then has nine macros: the estimate memory, the
+two band memories and six column banks.
+
+=============================== ============== ============== ==============
+Unit                            Planned cells  4 lanes        6 lanes
+=============================== ============== ============== ==============
+input stage and sequencer       1,500          1,247          1,308
+convolver                       4,000          3,979          4,031
+registers, ring and crossings   3,800          2,893          2,907
+stager                          3,500          2,871          3,039
+lanes                           20,000         9,033          13,590
+band accumulator                2,500          2,452          2,653
+output stage                    2,000          1,287          1,304
+memory wrappers                                755            986
+reset, clock gates, control     700            1,096          1,224
+total                           38,000         25,613         31,042
+=============================== ============== ============== ==============
+
+The counts are synthesized cells with every register kept, before scan, taps and
+repair. At six lanes the slot at K = 16 needs 8 x 1,650 lane cycles per carrier
+instead of 8 x 2,200.

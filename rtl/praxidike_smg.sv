@@ -1,5 +1,5 @@
 module praxidike_smg #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
