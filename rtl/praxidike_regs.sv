@@ -206,10 +206,10 @@ module praxidike_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      xfer_rdata <= '0;
-    end else if (read_access) begin
+  // read hold, not reset: the ring side can take it one edge after a core
+  // reset has begun, before it sees the reset through its synchronizer
+  always_ff @(posedge clk) begin
+    if (read_access) begin
       xfer_rdata <= read_value;
     end
   end
