@@ -112,7 +112,15 @@ module praxidike_stager #(
     return_bank[2] <= return_bank[1];
   end
 
-  assign return_data = bank_read_data[return_bank[2]][23:0];
+  // bank select, 0 past the last bank so that no index reads beyond the array
+  always_comb begin
+    return_data = '0;
+    for (int bank = 0; bank < LANES; bank++) begin
+      if (return_bank[2] == BANK_BITS'(bank)) begin
+        return_data = bank_read_data[bank][23:0];
+      end
+    end
+  end
   assign load_done = return_valid[2] & (return_index[2] == 5'(SAMPLES - 1));
 
   // two column buffers, one gate a sample
