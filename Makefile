@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 include tools/tools.mk
+include tools/own_checks.mk
+include eco/eco.mk
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -29,9 +31,9 @@ RTL_FILES := $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*\(#\|//\|$$\)' rt
 
 # the late kit update's bans, and the platform's own list
 BANNED_CELLS := sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s* sky130_fd_sc_hd__clkdlybuf4s* \
-                sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a2111oi_1 sky130_fd_sc_hd__o2111ai_1 sky130_fd_sc_hd__a41oi_1
+                sky130_fd_sc_hd__a2111oi_1 sky130_fd_sc_hd__o2111ai_1 sky130_fd_sc_hd__a41oi_1
 KIT_DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-BANNED_PATTERN := dlygate4sd|dlymetal6s|clkdlybuf4s|a2111oi_[01]\b|o2111ai_1\b|a41oi_1\b
+BANNED_PATTERN := dlygate4sd|dlymetal6s|clkdlybuf4s|a2111oi_1\b|o2111ai_1\b|a41oi_1\b
 
 # content stamps: a stage runs again when the hash of its inputs changes
 hash = $(shell (echo $(1); cat $(1) 2>/dev/null) | sha256sum | cut -c1-16)
@@ -50,7 +52,7 @@ PNR_ENV := LIB_FILES="$(SLOW_LIB) $(foreach name,$(SRAM_NAMES),$(CURDIR)/$(KIT_C
                       $(foreach name,$(SRAM_NAMES),$(CURDIR)/$(KIT_COPY)/$(name).lef)" \
            PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(CURDIR)/constraints/func.sdc
 
-.PHONY: all synth floorplan place equivalence floorplan-check ci-flow kit clean
+.PHONY: all synth floorplan place equivalence floorplan-check ci-flow ci picture kit clean
 .PHONY: synth-stage floorplan-stage place-stage
 
 all: place
@@ -131,9 +133,29 @@ equivalence: place
 # floorplan and scan targets on the placed design
 floorplan-check: place
 	python3 scripts/check_floorplan.py --def $(PLACE_OUT)/$(DESIGN).def --config flow/config.mk \
-	  --synth-area $(SYNTH_OUT)/reports/results.txt --chains $(PLACE_OUT)/scan_chains.txt
+	  --synth-area $(SYNTH_OUT)/reports/results.txt --netlist $(NETLIST) --top rtl/$(DESIGN).sv \
+	  --chains $(PLACE_OUT)/scan_chains.txt
 
 ci-flow: synth floorplan place equivalence floorplan-check
+
+# function, the flow to placement, then the constraints and taps on the placed design
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	$(MAKE) --no-print-directory ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_OUT)/$(DESIGN).def --out $(BUILD)/ci/early
+
+# picture of the placed design
+# The viewer draws no cells at more than about 2 um a pixel, so the die needs
+# some 1,600 pixels across. Sixteen colours then keep the file small.
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                $(foreach name,$(SRAM_NAMES),$(KIT)/sky130_sram_macros/lef/$(name).lef)
+picture: place
+	mkdir -p $(BUILD)/picture runs
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PICTURE_LEFS)" DEF=$(PLACE_OUT)/$(DESIGN).def WIDTH=1600 \
+	  IMAGE=$(BUILD)/picture/placed.png openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
+	  > $(BUILD)/picture/picture.log 2>&1 || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
+	convert $(BUILD)/picture/placed.png -colors 16 PNG8:runs/placed.png
 
 clean:
 	rm -rf $(BUILD)/*

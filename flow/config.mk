@@ -26,7 +26,7 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITI
 
 # cells barred by the late kit update, on top of the platform's own list
 BANNED_CELLS = sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s* sky130_fd_sc_hd__clkdlybuf4s* \
-               sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a2111oi_1 sky130_fd_sc_hd__o2111ai_1 sky130_fd_sc_hd__a41oi_1
+               sky130_fd_sc_hd__a2111oi_1 sky130_fd_sc_hd__o2111ai_1 sky130_fd_sc_hd__a41oi_1
 export DONT_USE_CELLS += $(BANNED_CELLS)
 
 # floorplan

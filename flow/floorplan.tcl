@@ -1,14 +1,14 @@
 # outline, 4:3 at 48% utilization
-# Synthesized cells 315,020 um2 (first RTL, provisional until freeze), macros
-# 1,616,466 um2 (three 683.1 x 416.54, four 479.78 x 397.5) and about 41,000 um2
-# of taps (one 1.25 um2 tap every 28 um of row) over 0.48 give a core of
-# 4.11 mm2. The core is 5097 sites by 644 rows, and the die adds 10.12 um
-# (22 sites) at the sides and 10.88 um (4 rows) at the top and bottom, for
-# 2364.86 by 1773.44 um (4:3 within 0.02%).
+# Synthesized cells 374,040 um2 at LANES = 6, macros 1,997,891 um2 (three
+# 683.1 x 416.54, six 479.78 x 397.5) and 47,662 um2 of taps (38,093 cells)
+# over 0.48 give a core of 5.04 mm2. The core is 5641 sites by 713 rows
+# (2594.86 by 1939.36 um, 48.08%), and the die adds 10.12 um (22 sites) at the
+# sides and 10.88 um (4 rows) at the top and bottom, for 2615.10 by 1961.12 um
+# (4:3 within 0.01%).
 set site_width 0.46
 set row_height 2.72
-set core_sites 5097
-set core_rows 644
+set core_sites 5641
+set core_rows 713
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 

@@ -9,6 +9,7 @@ set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
 
 # macros by instance name
 set macros [dict create]
+set banks [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -20,14 +21,20 @@ foreach inst [$block getInsts] {
         dict set macros band_q $inst
     } elseif {[string match "*u_colbank*" $name] && [regexp {\[(\d+)\\?\]} $name -> lane]} {
         dict set macros bank$lane $inst
+        dict set banks $lane $inst
     } else {
         utl::error FLW 701 "macro $name has no place in the floorplan"
     }
 }
-foreach key {chest band_i band_q bank0 bank1 bank2 bank3} {
+foreach key {chest band_i band_q} {
     if {![dict exists $macros $key]} {
         utl::error FLW 702 "no macro found for $key"
     }
+}
+set lanes [lsort -integer [dict keys $banks]]
+set per_row [expr {[llength $lanes] / 2}]
+if {$per_row == 0 || [llength $lanes] % 2 || [lindex $lanes end] != [llength $lanes] - 1} {
+    utl::error FLW 707 "column banks $lanes do not fill two rows"
 }
 
 proc macro_size {inst orient} {
@@ -41,26 +48,31 @@ proc macro_size {inst orient} {
     return [list $width $height]
 }
 
-# Origins go on the met4 pitch in x and the met5 pitch in y. The top edge then
-# goes about 0.8 um above a multiple of 6.9 um, where SRAM pins routed best.
-proc place_sram {inst orient x y} {
+# Origins go on the met4 pitch in x, at or east of x, and on the met5 pitch in
+# y, searched up or down from y. The top edge goes about 0.8 um above a
+# multiple of 6.9 um, where SRAM pins routed best. Such places come in groups
+# 235 um apart, so a caller may accept up to 1.5 um above, which also routed.
+proc place_sram {inst orient x y direction {highest 0.95}} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
     lassign [macro_size $inst $orient] width height
     set x_pitch 0.92
     set y_pitch 3.40
-    set x [expr {round($x / $x_pitch) * $x_pitch}]
+    set x [expr {ceil($x / $x_pitch - 1e-6) * $x_pitch}]
+    set start [expr {$direction eq "up" ? ceil($y / $y_pitch - 1e-6) : floor($y / $y_pitch + 1e-6)}]
     set best ""
-    for {set step 0} {$step < 200} {incr step} {
-        foreach sign {1 -1} {
-            set k [expr {round($y / $y_pitch) + $sign * $step}]
-            set top [expr {$k * $y_pitch + $height}]
-            set above [expr {$top - 6.9 * floor($top / 6.9)}]
-            if {abs($above - 0.8) <= 0.15} {
-                set best [expr {$k * $y_pitch}]
-                break
-            }
+    for {set step 0} {$step < 140} {incr step} {
+        set k [expr {$direction eq "up" ? $start + $step : $start - $step}]
+        set top [expr {$k * $y_pitch + $height}]
+        set above [expr {$top - 6.9 * floor($top / 6.9)}]
+        if {$above >= 0.65 && $above <= $highest} {
+            set best [expr {$k * $y_pitch}]
+            break
         }
-        if {$best ne ""} break
+    }
+    if {$best eq "" || $x * $dbu < [$core xMin] || $best * $dbu < [$core yMin] ||
+        ($x + $width) * $dbu > [$core xMax] || ($best + $height) * $dbu > [$core yMax]} {
+        utl::error FLW 705 "no place for [$inst getName] from $x $y $direction"
     }
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($best * $dbu)}]
@@ -69,35 +81,53 @@ proc place_sram {inst orient x y} {
 }
 
 set channel 60.0
-set edge_gap 40.0
-set lane_channel 480.0
-set band_channel 200.0
+set west_gap 40.0
+set east_gap 120.0
+set top_channel 145.0
+set band_channel 400.0
 
-# west: the chest, turned so that port 0 (south face) looks west to the input
-# stage and port 1 (north face) east to the convolver
+# top row: column banks, read ports (north face) turned down to the lanes
+# Neighbours are mirrored, so each channel between banks holds the side pins of
+# one port only.
+lassign [macro_size [dict get $banks 0] R0] bank_width bank_height
+set top_y [expr {$core_y1 - $top_channel - $bank_height}]
+set x [expr {$core_x0 + $west_gap}]
+for {set column 0} {$column < $per_row} {incr column} {
+    set lane [expr {$per_row + $column}]
+    set orient [expr {$column % 2 ? "R180" : "MX"}]
+    set box(bank$lane) [place_sram [dict get $banks $lane] $orient $x $top_y down]
+    set x [expr {[lindex $box(bank$lane) 2] + $channel}]
+}
+set top_y [tcl::mathfunc::min {*}[lmap lane [lrange $lanes $per_row end] { lindex $box(bank$lane) 1 }]]
+set banks_x1 [lindex $box(bank[lindex $lanes end]) 2]
+
+# west: the chest under the first top bank, turned so that port 0 (south face)
+# looks west to the input stage and port 1 (north face) east to the convolver
 set chest [dict get $macros chest]
-lassign [macro_size $chest R270] width height
-set box(chest) [place_sram $chest R270 [expr {$core_x0 + $edge_gap}] [expr {$core_mid_y - $height / 2}]]
+lassign [macro_size $chest R270] chest_width chest_height
+set box(chest) [place_sram $chest R270 [expr {$core_x0 + $west_gap}] [expr {$top_y - $channel - $chest_height}] down]
+
+# bottom row: column banks, read ports up to the lanes
+# The nearest place at 0.8 um lies below the core, so this row takes one up to
+# 1.5 um above the grid line.
+set bottom_y [expr {[lindex $box(chest) 1] - $channel - $bank_height}]
+set x [expr {$core_x0 + $west_gap}]
+for {set lane 0} {$lane < $per_row} {incr lane} {
+    set orient [expr {$lane % 2 ? "MY" : "R0"}]
+    set box(bank$lane) [place_sram [dict get $banks $lane] $orient $x $bottom_y down 1.55]
+    set x [expr {[lindex $box(bank$lane) 2] + $channel}]
+}
+set banks_x1 [expr {max($banks_x1, [lindex $box(bank[expr {$per_row - 1}]) 2])}]
 
 # east: band I above and band Q below the accumulator, read ports facing it
 set band_i [dict get $macros band_i]
 lassign [macro_size $band_i R0] band_width band_height
-set band_x [expr {$core_x1 - $edge_gap - $band_width}]
-set box(band_q) [place_sram [dict get $macros band_q] R0 $band_x [expr {$core_mid_y - $band_channel / 2 - $band_height}]]
-set box(band_i) [place_sram $band_i MX $band_x [expr {$core_mid_y + $band_channel / 2}]]
-
-# centre: column banks in two rows of two, port 1 (north face) towards the
-# lanes in the middle row and port 1 side pins towards the gap between them
-lassign [macro_size [dict get $macros bank0] R0] bank_width bank_height
-set bank_x1 [expr {[lindex $box(band_q) 0] - $channel}]
-set bank_x0 [expr {$bank_x1 - 2 * $bank_width - $channel}]
-set low_y [expr {$core_mid_y - $lane_channel / 2 - $bank_height}]
-set high_y [expr {$core_mid_y + $lane_channel / 2}]
-set right_x [expr {$bank_x0 + $bank_width + $channel}]
-set box(bank0) [place_sram [dict get $macros bank0] R0 $bank_x0 $low_y]
-set box(bank1) [place_sram [dict get $macros bank1] MY $right_x $low_y]
-set box(bank2) [place_sram [dict get $macros bank2] MX $bank_x0 $high_y]
-set box(bank3) [place_sram [dict get $macros bank3] R180 $right_x $high_y]
+set band_x [expr {$core_x1 - $east_gap - $band_width}]
+if {$band_x < $banks_x1 + $channel} {
+    utl::error FLW 706 "the band memories overlap the column banks ($band_x against $banks_x1)"
+}
+set box(band_q) [place_sram [dict get $macros band_q] R0 $band_x [expr {$core_mid_y - $band_channel / 2 - $band_height}] down]
+set box(band_i) [place_sram $band_i MX $band_x [expr {$core_mid_y + $band_channel / 2}] up]
 
 # halos
 set halo [expr {round(10.0 * $dbu)}]
@@ -134,5 +164,8 @@ foreach first $names {
 }
 
 foreach name [lsort $names] {
-    utl::info FLW 704 "$name [[dict get $macros $name] getOrient] at $box($name)"
+    lassign $box($name) x0 y0 x1 y1
+    set above [expr {$y1 - 6.9 * floor($y1 / 6.9)}]
+    utl::info FLW 704 [format "%s %s at %.2f %.2f %.2f %.2f, top edge %.2f um above the 6.9 um grid" \
+        $name [[dict get $macros $name] getOrient] $x0 $y0 $x1 $y1 $above]
 }

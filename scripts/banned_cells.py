@@ -9,7 +9,7 @@ from collections import Counter
 CEILING = 250
 PREFIX = "sky130_fd_sc_hd__"
 FAMILIES = ["dlygate4sd", "dlymetal6s", "clkdlybuf4s"]
-WEAKEST = ["a2111oi", "o2111ai", "a41oi"]
+DRIVE_ONE = ["a2111oi", "o2111ai", "a41oi"]
 
 
 class Unreadable(Exception):
@@ -25,7 +25,7 @@ def read(path):
 
 
 def banned_names(liberty):
-    """Every cell of the delay families, and the drive-1 (or weaker) cells of the others, as the Liberty names them."""
+    """Every cell of the delay families, and the drive-1 cells of the others, as the Liberty names them."""
     cells = set(re.findall(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', read(liberty), re.M))
     if not cells:
         raise Unreadable(f"{liberty} has no cells")
@@ -35,11 +35,11 @@ def banned_names(liberty):
         if not found:
             raise Unreadable(f"{liberty} has no {family} cell")
         names |= found
-    for family in WEAKEST:
-        found = {name for name in cells if re.fullmatch(rf"{PREFIX}{family}_[01]", name)}
-        if f"{PREFIX}{family}_1" not in found:
+    for family in DRIVE_ONE:
+        name = f"{PREFIX}{family}_1"
+        if name not in cells:
             raise Unreadable(f"{liberty} has no {family}_1")
-        names |= found
+        names.add(name)
     return names
 
 

@@ -14,6 +14,9 @@ CHAINS = 8
 BALANCE = 0.10
 SIDES = {"chan_": "W", "band_": "E", "ring_": "S", "slot_strobe": "S", "core_": "S", "scan_": "N"}
 PIN_LAYERS = {"met2", "met3"}
+CHANNEL = 60.0
+GRID_LINE = 6.9
+TOP_EDGE = (0.65, 1.55)
 
 
 class Unreadable(Exception):
@@ -163,6 +166,35 @@ def trace_chains(design):
     return chains
 
 
+def netlist_macros(path):
+    """SRAM instances of the synthesized netlist, by name."""
+    found = {}
+    for master, name in re.findall(r"^\s*(sky130_sram_\S+)\s+\\?(\S+)\s*\(", read(path), re.M):
+        found[unescape(name)] = master
+    if not found:
+        raise Unreadable(f"{path} has no SRAM instance")
+    return found
+
+
+def lanes_of(path):
+    found = re.search(r"parameter\s+(?:int\s+)?LANES\s*=\s*(\d+)", read(path))
+    if not found:
+        raise Unreadable(f"{path} sets no LANES")
+    return int(found[1])
+
+
+def box_of(macro, sizes):
+    w, h = sizes[macro["master"]]
+    if macro["orient"] in ("E", "W", "FE", "FW"):
+        w, h = h, w
+    x, y = macro["at"]
+    return (x, y, x + w, y + h)
+
+
+def gap(a, b):
+    return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+
+
 def settings(path):
     found = {}
     for name, value in re.findall(r"^export (\w+) \??= (.*)$", read(path), re.M):
@@ -175,6 +207,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--synth-area", required=True, help="synthesis results with the line 'area N'")
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist, for the expected macros")
+    parser.add_argument("--top", required=True, help="the top RTL file, for LANES")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains", help="the stitch report, for the record")
     args = parser.parse_args()
@@ -223,28 +257,53 @@ def main():
                f"utilization {planned:.2f}% (synthesized cells {cell_area:.0f}, taps {tap_area:.0f}, macros {macro_area:.0f} um2 "
                f"over a core of {core_area:.0f} um2); placed {100 * placed_area / core_area:.2f}%")
 
-        # macros: count, halos, orientation by role
-        expect(len(macros) == 7, f"{len(macros)} SRAM macros")
+        # macros: the netlist's, with halos, fixed, apart, on the grid
+        expected = netlist_macros(args.netlist)
+        lanes = lanes_of(args.top)
+        banks = sorted(name for name in expected if "colbank" in name)
+        expect(len(banks) == lanes, f"{len(banks)} column banks in the netlist for LANES = {lanes}")
+        expect(set(macros) == set(expected), f"{len(macros)} SRAM macros placed, {len(expected)} in the netlist"
+               + "".join(f", {name} missing" for name in sorted(set(expected) - set(macros)))
+               + "".join(f", {name} extra" for name in sorted(set(macros) - set(expected))))
         expect(len(design["blockages"]) > 0, f"{len(design['blockages'])} placement blockages in the channels")
-        middle = (core[1] + core[3]) / 2
+        boxes = {name: box_of(macro, sizes) for name, macro in macros.items()}
         for name, macro in sorted(macros.items()):
             expect(macro["halo"] is not None and min(macro["halo"]) > 0, f"{name} has a halo {macro['halo']}")
             expect(macro["status"] in ("FIXED", "FIRM", "COVER"), f"{name} is fixed ({macro['status']})")
-            w, h = sizes[macro["master"]]
-            turned = macro["orient"] in ("R90", "R270", "FE", "FW", "E", "W")
-            centre_y = macro["at"][1] + (w if turned else h) / 2
-            upright = macro["orient"] in ("N", "FN")
+            above = boxes[name][3] % GRID_LINE
+            expect(TOP_EDGE[0] <= above <= TOP_EDGE[1], f"{name} top edge {above:.2f} um above the {GRID_LINE} um grid")
+        names = sorted(boxes)
+        pairs = [(gap(boxes[first], boxes[second]), first, second)
+                 for index, first in enumerate(names) for second in names[index + 1:]]
+        if pairs:
+            distance, first, second = min(pairs)
+            expect(distance >= CHANNEL - 0.005, f"closest macros {first} and {second}, {distance:.2f} um apart")
+
+        # orientation by role
+        centre = {name: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, box in boxes.items()}
+        bank_y = [centre[name][1] for name in banks if name in centre]
+        middle = (min(bank_y) + max(bank_y)) / 2 if bank_y else (core[1] + core[3]) / 2
+        bands = {role: next((name for name in macros if name.startswith(f"u_band_{role}")), None) for role in "iq"}
+        for name, macro in sorted(macros.items()):
+            orient = macro["orient"]
             if name.startswith("u_chest"):
-                expect(macro["orient"] in ("E", "FW"), f"{name} turned with port 0 to the west ({macro['orient']})")
+                westmost = centre[name][0] == min(x for x, y in centre.values())
+                expect(orient in ("E", "FW") and westmost, f"{name} west, turned with port 0 to the west ({orient})")
             elif "colbank" in name:
-                facing = upright == (centre_y < middle)
-                expect(facing, f"{name} port 1 faces the lane row ({macro['orient']}, {'below' if centre_y < middle else 'above'} the middle)")
+                below = centre[name][1] < middle
+                expect(orient in (("N", "FN") if below else ("S", "FS")),
+                       f"{name} port 1 faces the lane channel ({orient}, {'below' if below else 'above'} it)")
             elif name.startswith("u_band_i"):
-                expect(not upright and not turned and centre_y > middle, f"{name} above the accumulator, port 1 down ({macro['orient']})")
+                higher = bands["q"] is None or centre[name][1] > centre[bands["q"]][1]
+                expect(orient in ("S", "FS") and higher, f"{name} above the accumulator, port 1 down ({orient})")
             elif name.startswith("u_band_q"):
-                expect(upright and centre_y < middle, f"{name} below the accumulator, port 1 up ({macro['orient']})")
+                lower = bands["i"] is None or centre[name][1] < centre[bands["i"]][1]
+                expect(orient in ("N", "FN") and lower, f"{name} below the accumulator, port 1 up ({orient})")
             else:
                 expect(False, f"{name} has no planned place")
+            if name.startswith("u_band"):
+                eastmost = all(centre[name][0] > centre[other][0] for other in banks if other in centre)
+                expect(eastmost, f"{name} east of the column banks")
 
         # pins by edge and layer
         for name, pin in sorted(design["pins"].items()):
