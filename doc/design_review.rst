@@ -22,16 +22,16 @@ last six from the second review.
      - high
      - S compares with W and with the two operations written at the last two edges, and
        the newest match wins.
-     - bench run review_cases (read-clears at distance 1, 2 and 3, read after a
-       last-antenna update, bypass distances counted), bench run backpressure
+     - bench run backpressure (stalls after one, two and three read-clears at a carrier
+       change, a read right after a last-antenna update, each case counted)
    * - Tail latency and pacing
      - At full rate the last tap arrives near cycle 256 and the band ends near 36,300, a
        tail of about 36,000 cycles. With carrier 1 sent first it waited behind carrier 0.
      - high
      - Work follows completion order, and ``chan_tready`` holds the input one antenna
        ahead of the lanes, which bounds the tail near 4,900 cycles at any rate.
-     - bench runs workload and paced (tail against 7,000), bench run review_cases
-       (carrier 1 first, interleaved carriers finish)
+     - bench runs workload and pacing (tail against 7,000 with a fast and a paced
+       estimator and carrier 1 first, interleaved carriers finish)
    * - Reset of one domain
      - A ring reset after a completed write cleared the request toggle, and the core
        took it as a new request with reset data. A core reset during a pending write
@@ -40,8 +40,9 @@ last six from the second review.
      - Four-phase handshake. The ring side sees a core reset through a synchronizer and
        drops and counts the pending transfer. The core side is never reset by the ring
        reset (see ring reset in the core domain). Both resets last at least 320 ns.
-     - bench run resets (each reset alone in every cycle of a ring read and write,
-       access in the first cycle after release, both resets from a random state)
+     - bench runs reset_core, reset_ring and reset_both (each reset alone in every cycle
+       of a ring read and write, access in the first cycle after release, both resets
+       from a random state)
    * - Core reset mid-slot and malformed input
      - After a core reset in mid-block the taps landed at the wrong index and the fixed
        antenna order waited for a block that never came. An early, doubled or missing
@@ -50,8 +51,9 @@ last six from the second review.
      - The input discards until the first strobe, every strobe closes the window, an
        incomplete carrier is abandoned and a malformed or repeated block dropped, each
        with a status bit.
-     - bench runs resets and slot_faults (each fault followed by a clean slot whose band
-       is checked)
+     - bench run malformed (core reset mid-block, early, doubled and missing strobes,
+       short, long and repeated blocks, each followed by a clean slot whose band is
+       checked)
    * - Exponent from the rounded maximum
      - A maximum of 65,535 got a shift of 1. 32,767.5 rounds to 32,768, which wraps to
        -32,768 and gives the solver a negative diagonal.
@@ -64,8 +66,9 @@ last six from the second review.
      - Setting ``LANES`` to reach the cell count can give five or six lanes and eight or
        nine macros, which the floorplan does not hold.
      - medium
-     - None. Four to six lanes are accepted and extra lanes shorten the slot. Column
-       banks, floorplan and outline follow ``LANES``.
+     - None to the plan. Four to six lanes are accepted and extra lanes shorten the
+       slot. The first synthesis gave 25,613 cells at four lanes, so ``LANES`` is 6
+       (31,042 cells), and the floorplan was redone for nine macros.
      - runs/ record of the first synthesis (count by unit, ``LANES`` decision)
    * - Turned macro met4 stripes
      - The turned estimate memory has horizontal met4 supply stripes that the block's
@@ -96,14 +99,14 @@ last six from the second review.
      - low
      - Claim withdrawn. The baseline of 40 slots (2,200 cycles) meets the throughput
        target.
-     - schedule table of the reference model, bench run mixed_k (cycles for every K),
-       bench run workload (slot cycles)
+     - schedule table of the reference model, bench run users (K = 5 and 2, changing
+       between slots), bench run workload (slot cycles)
    * - Abandoned carrier
      - A carrier abandoned after some of its antennas were accumulated left partial sums
        in the band memories, and the next carrier added onto them.
      - high
      - All 512 words are cleared before the next carrier's first update.
-     - bench run slot_faults (carrier abandoned after accumulated antennas, next band
+     - bench run corners (carrier abandoned after five accumulated antennas, next band
        checked)
    * - Second carrier let in early
      - Once the last antenna of carrier 0 had started, no block of the carrier in
@@ -112,14 +115,15 @@ last six from the second review.
      - high
      - ``chan_tready`` is also held at a block boundary while the carrier in process has
        all eight blocks and any complete block waits.
-     - bench runs workload and review_cases (tail against 7,000)
+     - bench run workload (tail against 7,000, both carriers sent in order)
    * - One active code set
      - Work of one slot still running at the next strobe took the new slot's codes and
        K from the single active set.
      - high
      - One active set per estimate buffer, loaded at the strobe that opens the buffer's
        window.
-     - bench run mixed_k (codes and K change every slot while the previous slot runs)
+     - bench runs users and corners (codes and K written for the next slot while the
+       second carrier of the running slot is still in work)
    * - Block held across the strobe
      - A block of slot N held back by pacing was presented before strobe N+1, accepted
        after it and taken into slot N+1.
@@ -127,7 +131,8 @@ last six from the second review.
      - A block presented or started in or before the strobe cycle belongs to the
        closing window and is discarded. No port changes. The estimator presents no block
        of slot N+1 before the cycle after the strobe.
-     - bench run slot_faults (block held across the strobe, LATE_BLOCK)
+     - bench run corners (a block held by ``chan_tready`` at the strobe, a block started
+       before and finished after it, a block first presented in the strobe cycle)
    * - Ring reset in the core domain
      - The ring reset cleared core handshake flops asynchronously, so a ring reset during
        a core write could change the held address or data while the core used them.
@@ -135,10 +140,10 @@ last six from the second review.
      - Four-phase handshake. The core side is never reset by the ring reset, and the held
        address and data are not reset. The core reset reaches the ring side through a
        synchronizer.
-     - bench run resets (ring reset in every cycle of a write)
+     - bench run reset_ring (ring reset in every cycle of a write and of a read)
    * - Convolver scaling
      - The scaling of the 17-bit convolver sums to 12 bits was undefined. A full-scale
        estimate with every chip -1 gives 32,768, which overflows after division by 16.
      - high
      - Division by 16, round to nearest even and saturation to -2048..2047.
-     - bench run review_cases (full-scale estimates, chips +1 and -1), reference model
+     - bench run corners (full-scale estimates, both signs), reference model selftest

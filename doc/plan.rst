@@ -6,8 +6,8 @@ sector of the smart-antenna baseband chip. In every uplink timeslot it takes the
 channel estimates of eight antennas on two carriers, forms the combined response of
 every active user on every antenna, and sums the band of the Gram matrix of those
 responses over the antennas. The band leaves in block floating point. The block is one
-level, implemented flat on sky130hd at 76.8 MHz with about 38,000 cells and seven SRAM
-macros. Its top module is ``praxidike_smg``, and the units below are a logical
+level, implemented flat on sky130hd at 76.8 MHz with about 31,000 synthesized cells and
+nine SRAM macros at six lanes. Its top module is ``praxidike_smg``, and the units below are a logical
 hierarchy only.
 
 Ports, streams, registers and reset behaviour are specified in the interface
@@ -25,7 +25,7 @@ Q          16                    chips per symbol (spreading factor)
 W          16                    channel taps per antenna
 N          31                    samples of a combined response (Q + W - 1)
 A          8                     receive antennas
-L          4 (4 to 6)            MAC lanes, top-level parameter ``LANES``
+L          6 (4 to 6)            MAC lanes, top-level parameter ``LANES``
 T          13.0208 ns            core clock period (76.8 MHz, 60 times 1.28 Mcps)
 slot       51,840 cycles         one 675 us timeslot at the core clock
 ========== ===================== ==================================================
@@ -235,8 +235,9 @@ The lane cycles per antenna are
 
 and a carrier takes 8 C(K). At K = 16 and L = 4 an antenna takes 40 main slots and 64
 off slots, 1,240 + 960 = 2,200 cycles, and the lanes are busy 8,056 of 8,800 lane-cycles
-(92%). Turning some main elements to column i and lane(j) could save main slots, but
-never below 35 at L = 4, because the six pairs inside a lane and the sixteen between two
+(92%). At L = 6, the chosen count, it takes 30 main slots and 48 off slots, 930 + 720 =
+1,650 cycles, with the lanes busy 8,056 of 9,900 lane-cycles (81%). Turning some main
+elements to column i and lane(j) could save main slots, but never below 35 at L = 4, because the six pairs inside a lane and the sixteen between two
 lanes cannot all be balanced. The baseline is kept because it meets the throughput
 target.
 
@@ -244,24 +245,24 @@ The table was computed from the formula above. The reference model gives the sam
 with ``python3 model/praxidike_model.py schedule``.
 
 ==== ========== ========== ========== =====================
-K    C(K), L=4  C(K), L=5  C(K), L=6  slot (16 C(K)), L=4
+K    C(K), L=4  C(K), L=5  C(K), L=6  slot (16 C(K)), L=6
 ==== ========== ========== ========== =====================
 1    46         46         46         736
 2    92         92         92         1,472
 3    138        138        138        2,208
 4    184        184        184        2,944
-5    336        230        230        5,376
-6    428        397        276        6,848
-7    520        489        458        8,320
-8    612        581        550        9,792
-9    870        673        642        13,920
-10   1,008      765        734        16,128
-11   1,146      1,053      826        18,336
-12   1,284      1,191      918        20,544
-13   1,648      1,329      1,236      26,368
-14   1,832      1,467      1,374      29,312
-15   2,016      1,605      1,512      32,256
-16   2,200      2,014      1,650      35,200
+5    336        230        230        3,680
+6    428        397        276        4,416
+7    520        489        458        7,328
+8    612        581        550        8,800
+9    870        673        642        10,272
+10   1,008      765        734        11,744
+11   1,146      1,053      826        13,216
+12   1,284      1,191      918        14,688
+13   1,648      1,329      1,236      19,776
+14   1,832      1,467      1,374      21,984
+15   2,016      1,605      1,512      24,192
+16   2,200      2,014      1,650      26,400
 ==== ========== ========== ========== =====================
 
 The last column counts both carriers at equal K, without convolution, stalls or readout.
@@ -491,31 +492,33 @@ Step                                        Cycles       Derivation
 =========================================== ============ ==========================
 first convolution                           about 530    16 beats in, 16 tap reads,
                                                          16 x 31 samples, pipeline
-lanes, both carriers                        35,200       2 x 8 x 2,200
-stalls at the carrier change and pipelines  about 350    updates of carrier 1
+lanes, both carriers                        26,400       2 x 8 x 1,650
+stalls at the carrier change and pipelines  about 300    updates of carrier 1
                                                          wait on the readout of
                                                          carrier 0
 last readout                                420          2 + 136 + 256 beats and
                                                          the pipeline
-total                                       about 36,500 target 38,000
+total                                       about 27,650 target 38,000
 =========================================== ============ ==========================
 
-The margin is about 1,500 cycles (4%) at K = 16. The stall at the carrier change is
+The margin is about 10,000 cycles (27%) at K = 16 with six lanes. With four lanes the
+lanes alone take 35,200 cycles and the total is about 36,500, a margin of 4%. The stall at the carrier change is
 bounded by the length of one readout, because once the readout has passed an element no
 update waits on it.
 
 Pacing keeps the input at most one antenna ahead of the lanes. When the last tap of the
 last antenna arrives, the antenna before it may have just started in the lanes, so the
-worst tail is about 2,200 + 2,200 + 500 = 4,900 cycles. That is two antennas of lane
-time followed by the update pipeline, the exponents and the readout. The margin to 7,000 is 2,100 cycles.
-When the estimator is slower than the lanes the antenna before has already finished, and
-the tail is about 530 + 2,200 + 500 = 3,200.
+worst tail is about 1,650 + 1,650 + 500 = 3,800 cycles at six lanes (4,900 at four).
+That is two antennas of lane time followed by the update pipeline, the exponents and the
+readout. The margin to 7,000 is about 3,200 cycles. When the estimator is slower than the
+lanes the antenna before has already finished, and the tail is about 530 + 1,650 + 500 =
+2,700.
 
 The bound holds when the estimator sends the slot carrier by carrier, in either carrier
 order, or alternates between the carriers. Pacing does not hold back the other carrier
 while the carrier in process is incomplete and none of its blocks waits. A sender that
 sends all of one carrier before the last block of the other therefore sees that block
-followed by up to nine antennas of lane time, about 20,000 cycles.
+followed by up to nine antennas of lane time, about 15,000 cycles at six lanes.
 
 
 Floorplan and power
@@ -533,18 +536,20 @@ west                input stage at the channel pins, and ``u_chest`` turned by 9
                     and its read port faces the convolver
 center-west         convolver and code registers, with the ring node and register
                     crossing below them at the south edge beside ``slot_strobe``
-center              the four column banks in two rows of two with their read ports facing
-                    the middle, lanes and stager in the
-                    strip between the rows, write ports facing out with a routing channel
-                    to the die edge
-east                ``u_band_i`` above and ``u_band_q`` below the accumulator, read ports
-                    facing it, and the output stage at the band pins
+center              the six column banks in two rows of three with their read ports
+                    facing the middle, lanes and stager in the strip between the rows,
+                    write ports facing out with a routing channel to the die edge
+east                ``u_band_i`` ending the top row and ``u_band_q`` ending the bottom
+                    row, with the accumulator between them, read ports facing it, and
+                    the output stage at the band pins
 =================== =====================================================================
 
 Every macro has port 0 on its bottom edge and port 1 on its top edge. The estimate
-memory's ports must face west and east, so it is the only macro that is turned. The top
-row of column banks and ``u_band_i`` are mirrored about the horizontal axis so that their
-read ports face down. Pins are placed by edge:
+memory's ports must face west and east, so it is the only macro that is turned, and it
+stands at the west between the two rows. The top row of column banks and ``u_band_i`` are
+mirrored about the horizontal axis so that their read ports face down. Along each row the
+banks are also mirrored in turn about the vertical axis, so each channel between two
+banks carries the side pins of one port only. Pins are placed by edge:
 the channel stream on the west, the band on the east, the ring, ``slot_strobe``, clocks
 and resets on the south and the scan ports on the north.
 
@@ -565,41 +570,45 @@ Sizes and margins
 ============================= ============================== =============================
 Quantity                      Value                          Derivation
 ============================= ============================== =============================
-macro area                    1.62 mm2                       3 x 683.1 x 416.54 um +
-                                                             4 x 479.78 x 397.5 um
-cell area                     about 0.45 mm2                 38,000 cells at about 12 um2
-                                                             with taps
-core area                     about 4.3 mm2                  (1.62 + 0.45) / 0.48
-core outline                  about 2,400 x 1,800 um         4:3 at 4.3 mm2
-width in macros and channels  2,179 um                       416.54 + 2 x 479.78 + 683.1
-                                                             + two 60 um channels
-width left                    about 220 um                   convolver column, chest and
-                                                             band clearances to the edges
-lane strip                    about 1,020 x 500 um           holds lanes and stager (about
-                                                             23,500 cells) near 55% local
-                                                             density
-ECO change limit              about 1,900 instances          5% of 38,000
+macro area                    2.00 mm2                       3 x 683.1 x 416.54 um +
+                                                             6 x 479.78 x 397.5 um
+standard-cell area            0.374 mm2                      31,000 synthesized cells at
+                                                             six lanes
+tap area                      0.048 mm2                      one tap every 28 um of row
+core area                     5.03 mm2                       (2.00 + 0.374 + 0.048) / 0.48
+core outline                  2,594.86 x 1,939.36 um         4:3, 5,641 sites by 713 rows
+die outline                   2,615.10 x 1,961.12 um         core and 10 um margins
+top row width                 2,435 um                       3 x 479.78 + 683.1 + two
+                                                             60 um channels and a 192 um
+                                                             channel to the band memory
+lane strip                    about 1,560 x 810 um           between the bank rows, holds
+                                                             lanes and stager (about
+                                                             16,600 cells)
+ECO change limit              about 1,800 instances          5% of about 36,000 placed
+                                                             cells, taps not counted
 banned-family ceiling         250 cells                      about 7 changes each, 1,750
                                                              at the ceiling
 ============================= ============================== =============================
 
-The width is the tight dimension. The convolver column between the estimate memory and
-the column banks and the clearances at the west and east edges share about 220 um. The
-input stage therefore keeps only its write registers between the estimate memory and the
-west edge and sits above and below the memory for the rest. Outside the macros the cells
-fill about 17% of the core on average and about 55% in the lane strip, the densest
-region, so the ECO's upsizing has room. Its limit is the number of changed instances.
+Standard cells, taps and macros fill 48.1% of the core at the floorplan, and 50.1% after
+placement with scan flops and repair buffers. The height is the tight dimension: the
+turned estimate memory (683.1 um tall) and its two 60 um channels set the distance
+between the bank rows, and the banks' write ports keep 150 to 190 um channels to the
+north and south edges. Outside the macros the cells fill about 18% of the core on
+average and about half of the lane strip, the densest region, so the ECO's upsizing has
+room. Its limit is the number of changed instances.
 
 The late kit update bans the dlygate4sd, dlymetal6s and clkdlybuf4s families and the
 drive-1 a2111oi, o2111ai and a41oi cells, and raises wire capacitance on met1 to met4.
-The ECO may change under 5% of the instances, about 1,900. Replacing one delay cell with
+The ECO may change under 5% of the instances, about 1,800. Replacing one delay cell with
 plain buffers for the same hold delay at the fast corner takes about six buffers, about
 seven changed instances with the removed cell, so about 280 delay cells would use the
 whole change limit before any repair for the higher wire capacitance. The frozen
 netlist therefore holds at most 250 cells of the banned families, and every run records
 the count. A banned drive-1 logic cell is replaced one for one, but even 250 delay cells
-would take about 1,750 changes and leave about 150 for the repair, so hold repair in the
-frozen flow uses plain buffers wherever it can.
+would take about 1,750 changes and leave about 50 for the repair. Synthesis and every
+repair of the frozen flow therefore bar the banned cells altogether, so hold is repaired
+with plain buffers and the count is zero.
 
 
 Size and lanes
