@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each layout run that decided something. WNS, TNS and hold are at
+ss_100C_1v60 (hold at ff_n40C_1v95) in func, with 5% OCV and 0.4 ns setup uncertainty.
+Placed figures use placement parasitics and ideal clocks. Banned is the count of cells
+that the late kit update bans.
+
+===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
+Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Banned Area
+                                                           flow
+===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
+001   751a1a7  placement 4, 30,310    +0.119  0     not run  n/a   not run    0      4.11 mm2 core, 50.2% utilized
+002   b757b13  placement 6, 36,232    +0.566  0     not run  n/a   not run    0      5.03 mm2 core, 50.1% utilized
+===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
+
+Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst.
