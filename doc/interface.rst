@@ -84,9 +84,10 @@ a block. At a block boundary it is 0 while either condition holds:
   either carrier and from any window, is waiting.
 
 Otherwise it is 1 at a block boundary. When the block presented at a boundary will be
-discarded (before the first strobe, in a window that was not opened, late or repeated),
-``chan_tready`` is 1 for it whatever the conditions say, so discarded blocks are taken
-without pacing. Because the output is registered, a change of condition shows on
+discarded (before the first strobe, in a window that was not opened, or late),
+``chan_tready`` is 1 for it whatever the conditions say, so such blocks are taken
+without pacing. A repeated block is recognised only from its first beat, so it is paced
+like any other block and then dropped. Because the output is registered, a change of condition shows on
 ``chan_tready`` one cycle later.
 
 The carrier in process is the carrier whose first block completed first. Its antennas are
@@ -294,8 +295,9 @@ ring periods, 25 core cycles), alone or together.
 resets                  the core domain, including the shadow     the ring node with its frame decoding,
                         and active code sets and STATUS           read-data register, DROPS and its side
                                                                   of the handshake
-ports in reset          ``chan_tready`` = 0, ``band_tvalid`` = 0  ``ring_out_valid``, ``ring_out_frame``
-                                                                  and ``ring_out_data`` = 0
+ports in reset          ``chan_tready`` = 0, ``band_tvalid`` = 0, ``ring_out_valid``, ``ring_out_frame``
+                        ``band_tdata``, ``band_tuser`` and        and ``ring_out_data`` = 0
+                        ``band_tlast`` = 0
 other domain            the ring side sees the core down, keeps   the core keeps every register, and its
                         its request low, and drops and counts     side of the handshake returns to idle
                         in DROPS[7:0] a pending transfer and      by itself
@@ -304,6 +306,9 @@ after release           the band memories are cleared (512        no frame is op
                         cycles) before the first update, and
                         the input discards until the first strobe
 ======================= ========================================= =========================================
+
+After release ``band_tdata``, ``band_tuser`` and ``band_tlast`` stay 0 until the first band
+beat.
 
 A transfer dropped by a core reset is never replayed. A ring reset during a write lets the
 write take effect once with its full data or not at all, depending on whether the core

@@ -487,7 +487,8 @@ module praxidike_smg_tb;
   endtask
 
   task automatic test_backpressure();
-    watchdog_cycles = 110000;
+    int trickle [4][3];
+    watchdog_cycles = 140000;
 
     // bursts of one, two and three beats between stalls
     bench.sink_mode = SINK_BURSTS;
@@ -514,6 +515,18 @@ module praxidike_smg_tb;
     bench.sink_mode = SINK_BURSTS;
     random_slot(4, 3, ORDER_CARRIER);
     wait_band_idle();
+
+    // One beat taken every few cycles, timed from each carrier's first beat, so that updates of the
+    // next carrier meet the read-clear of their element one or two cycles earlier. Each entry gives
+    // the users per carrier, the period and the phase.
+    trickle = '{'{5, 4, 1}, '{5, 6, 0}, '{6, 4, 3}, '{4, 9, 4}};
+    bench.sink_mode = SINK_PERIODIC;
+    for (int n = 0; n < 4; n++) begin
+      bench.sink_period = trickle[n][1];
+      bench.sink_phase = trickle[n][2];
+      random_slot(trickle[n][0], trickle[n][0], ORDER_CARRIER);
+      wait_band_idle();
+    end
 
     $display("stall cases at a carrier change: after 1 beat %0d, 2 beats %0d, 3 beats %0d",
              bench.stall_cases[1], bench.stall_cases[2], bench.stall_cases[3]);
@@ -704,6 +717,19 @@ module praxidike_smg_tb;
       wait_band_idle();
       run_slot(codes, taps[0], taps[1], ORDER_CARRIER, 0);
     end
+
+    // full-scale main sums above 2^29, where bit 29 alone asks for exponent 15
+    codes = new();
+    for (int c = 0; c < 2; c++) begin
+      taps[c] = new();
+      taps[c].fill_constant(0, (c == 0) ? 7 : 5, -2048, -2048);
+      model.make_beats(codes, c, taps[c]);
+      if (model.value_i[0][0][0] < 64'sd536870912 || model.exponents[0] != 15)
+        fail($sformatf("testbench: full-scale main sum %0d with exponent %0d", model.value_i[0][0][0], model.exponents[0]));
+      $display("exponent case: main block on I, extreme value %0d, exponent 15", model.value_i[0][0][0]);
+    end
+    wait_band_idle();
+    run_slot(codes, taps[0], taps[1], ORDER_CARRIER, 0);
 
     load_case("k1_single_tap", codes, reference0, reference1);
     wait_band_idle();
@@ -1302,6 +1328,8 @@ module praxidike_smg_tb;
 
     $display("checked %0d band beats in %0d carriers, %0d ring read frames, %0d core cycles",
              bench.beats_checked, bench.carriers_checked, bench.ring_read_frames, core_edge);
+    $display("checked chan_tready at %0d block boundaries with no block waiting and %0d with one waiting",
+             bench.pacing_checks[0], bench.pacing_checks[1]);
     if (test_name == "workload") begin
       $display("FIGURE slot_cycles %0d", bench.max_slot_cycles);
       if (bench.max_slot_cycles < 0 || bench.max_slot_cycles >= SLOT_GOAL)

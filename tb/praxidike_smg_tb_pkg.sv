@@ -34,6 +34,10 @@ package praxidike_smg_tb_pkg;
   localparam int RING_BUSY_CLEAR = 12;
   localparam real WRITE_SETTLE_NS = 800.0;
 
+  // No antenna reaches the lanes sooner than this many cycles after its block completes, because the
+  // convolver writes 31 samples of every user and the stager loads a full column before a slot starts.
+  localparam int START_MIN = 32;
+
   localparam int W_PRESYNC = 0;
   localparam int W_OPEN = 1;
   localparam int W_SKIPPED = 2;
@@ -55,6 +59,11 @@ package praxidike_smg_tb_pkg;
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_BURSTS = 2;
+  localparam int SINK_PERIODIC = 3;
+
+  localparam int P_CLEAR = 0;
+  localparam int P_HOLD = 1;
+  localparam int P_UNKNOWN = 2;
 
   localparam int ORDER_CARRIER = 0;
   localparam int ORDER_CARRIER1_FIRST = 1;
@@ -553,6 +562,7 @@ package praxidike_smg_tb_pkg;
     int win_last_tap [WINDOWS][2];
     int win_state [WINDOWS][2];
     int win_emit_end [WINDOWS][2];
+    int win_started [WINDOWS][2];
     bit win_figured [WINDOWS];
     bit skip_next_strobe;
     bit last_strobe_skipped;
@@ -596,6 +606,9 @@ package praxidike_smg_tb_pkg;
     // band sink
     int sink_mode;
     int sink_percent;
+    int sink_period;
+    int sink_phase;
+    int sink_anchor;
     int burst_target;
     int burst_done;
     int stall_left;
@@ -611,6 +624,8 @@ package praxidike_smg_tb_pkg;
     bit chan_new_present;
     int chan_gap;
     int chan_last_accept;
+    int pacing_before;
+    int pacing_checks [2];
     bit core_up;
     int core_release_edge;
 
@@ -692,6 +707,9 @@ package praxidike_smg_tb_pkg;
       small_ready_carriers = 0;
       sink_mode = SINK_READY;
       sink_percent = 50;
+      sink_period = 4;
+      sink_phase = 0;
+      sink_anchor = -1;
       burst_target = 1;
       burst_done = 0;
       stall_left = 0;
@@ -704,6 +722,9 @@ package praxidike_smg_tb_pkg;
       chan_new_present = 0;
       chan_gap = 0;
       chan_last_accept = 0;
+      pacing_before = P_UNKNOWN;
+      pacing_checks[0] = 0;
+      pacing_checks[1] = 0;
       core_up = 0;
       core_release_edge = 0;
       strobe_pending = 0;
@@ -770,6 +791,7 @@ package praxidike_smg_tb_pkg;
         win_last_tap[w][c] = -1;
         win_state[w][c] = C_EMPTY;
         win_emit_end[w][c] = -1;
+        win_started[w][c] = 0;
       end
     endfunction
 
@@ -991,6 +1013,7 @@ package praxidike_smg_tb_pkg;
       win_state[w][expect_carrier] = C_EMITTED;
       win_emit_end[w][expect_carrier] = now;
       carriers_checked++;
+      sink_anchor = -1;
       if (!win_figured[w] && win_state[w][0] == C_EMITTED && win_state[w][1] == C_EMITTED) begin
         int last_beat;
         int last_tap;
@@ -1033,6 +1056,11 @@ package praxidike_smg_tb_pkg;
           ready = (stall_left == 0);
           if (stall_left > 0)
             stall_left--;
+        end
+        SINK_PERIODIC: begin
+          if (sink_anchor < 0 && core_rst_n === 1'b1 && band_tvalid === 1'b1 && expect_queue.size() == 0)
+            sink_anchor = now;
+          ready = sink_anchor >= 0 && (now - sink_anchor + sink_phase) % sink_period == sink_period - 1;
         end
         default: ready = 1'b1;
       endcase
@@ -1088,6 +1116,97 @@ package praxidike_smg_tb_pkg;
         chan_last_accept = now;
     endfunction
 
+    // A carrier has left the lanes once its off-diagonal block is read out, but its main block can
+    // leave while the lanes still run its last off-diagonal slots.
+    function bit pacing_present(int w, int c);
+      int users;
+      if (win_state[w][c] == C_PENDING || win_state[w][c] == C_GOOD)
+        return 1;
+      users = win_codes[w].users[c];
+      return win_state[w][c] == C_EMITTING && expect_index <= users * (users + 1) / 2 + 1;
+    endfunction
+
+    // pacing, with the carrier in process taken as the present carrier whose first block completed first
+    function void pacing_head(output int head_window, output int head_carrier);
+      head_window = -1;
+      head_carrier = 0;
+      for (int w = 0; w <= window_now; w++)
+        for (int c = 0; c < 2; c++)
+          if (pacing_present(w, c) && (head_window < 0 || win_first[w][c] < win_first[head_window][head_carrier])) begin
+            head_window = w;
+            head_carrier = c;
+          end
+    endfunction
+
+    // The ports show neither a lane start nor the end of a carrier's last antenna, so a condition
+    // is known to hold only right after a block of the carrier in process completes, and known to be
+    // clear only once chan_tready has shown every block of that carrier started.
+    function int pacing_condition();
+      int w;
+      int c;
+      pacing_head(w, c);
+      if (w < 0)
+        return P_CLEAR;
+      if (now - win_last_tap[w][c] <= START_MIN)
+        return P_HOLD;
+      if (win_state[w][c] == C_PENDING && win_started[w][c] == win_blocks[w][c])
+        return P_CLEAR;
+      return P_UNKNOWN;
+    endfunction
+
+    function string pacing_text();
+      int w;
+      int c;
+      pacing_head(w, c);
+      if (w < 0)
+        return "no carrier in process";
+      return $sformatf("carrier %0d of slot window %0d in process, %0d blocks, %0d known started, last at cycle %0d",
+                       c, w, win_blocks[w][c], win_started[w][c], win_last_tap[w][c]);
+    endfunction
+
+    // chan_tready is registered, so a condition is held against it only when it also held a cycle earlier
+    function void pacing_step(logic core_rst_n, logic chan_tready);
+      int condition;
+      int w;
+      int c;
+      bit settled;
+      bit exempt;
+      condition = pacing_condition();
+      settled = core_rst_n === 1'b1 && now - core_release_edge > 6 && now - last_strobe_cycle > 3;
+      if (settled) begin
+        if (!parse_at_boundary() || win_kind[window_now] != W_OPEN) begin
+          if (chan_tready !== 1'b1)
+            fail("chan_tready low inside a block or while every block is discarded");
+        end else begin
+          // a late or repeated block is taken without pacing, so no condition is judged while one waits
+          exempt = chan_holding && ((present_cycle >= 0 && present_window != window_now) ||
+                                    win_mask[window_now][chan_current.user[3]][chan_current.user[2:0]]);
+          if (!exempt) begin
+            if (pacing_before == P_CLEAR && condition == P_CLEAR) begin
+              pacing_checks[0]++;
+              if (chan_tready !== 1'b1)
+                fail($sformatf("chan_tready low at a block boundary with no block of the carrier in process waiting (%s)",
+                               pacing_text()));
+            end
+            if (pacing_before == P_HOLD && condition == P_HOLD) begin
+              pacing_checks[1]++;
+              if (chan_tready !== 1'b0)
+                fail($sformatf("chan_tready high at a block boundary while a block of the carrier in process waits (%s)",
+                               pacing_text()));
+            end
+
+            // high at a boundary: the lanes had started every block of the carrier in process
+            if (chan_tready === 1'b1) begin
+              pacing_head(w, c);
+              if (w >= 0 && win_state[w][c] == C_PENDING && now - win_last_tap[w][c] >= 2)
+                win_started[w][c] = win_blocks[w][c];
+            end
+          end
+        end
+      end
+      pacing_before = settled ? condition : P_UNKNOWN;
+    endfunction
+
     function bit chan_idle();
       return chan_queue.size() == 0 && !chan_holding && !chan_fetched;
     endfunction
@@ -1137,6 +1256,7 @@ package praxidike_smg_tb_pkg;
       band_step(core_rst_n, band_tvalid, beat);
       chan_step(core_rst_n, chan_tready);
       strobe_step(core_rst_n, time_now);
+      pacing_step(core_rst_n, chan_tready);
       if (core_rst_n !== 1'b1)
         return;
       if (chan_holding && parse_at_boundary() && present_cycle < 0) begin
@@ -1153,6 +1273,7 @@ package praxidike_smg_tb_pkg;
       now = cycle;
       ring_edge = ring_cycle;
       expect_queue.delete();
+      sink_anchor = -1;
       for (int w = 0; w <= window_now; w++)
         for (int c = 0; c < 2; c++)
           if (win_state[w][c] == C_PENDING || win_state[w][c] == C_GOOD || win_state[w][c] == C_EMITTING)

@@ -22,6 +22,7 @@ module praxidike_smg_tb_protocol (
   bit core_reset_between = 0;
   bit ready_at_edge = 0;
   bit waiting = 0;
+  bit band_unused = 0;
   logic [35:0] waiting_beat = '0;
 
   initial violations = 0;
@@ -35,6 +36,7 @@ module praxidike_smg_tb_protocol (
   always @(negedge core_rst_n) begin
     core_armed = 1;
     core_reset_between = 1;
+    band_unused = 1;
   end
 
   always @(negedge ring_rst_n)
@@ -52,6 +54,14 @@ module praxidike_smg_tb_protocol (
         violation("band beat unknown while band_tvalid is high");
       if (core_rst_n === 1'b0 && (chan_tready !== 1'b0 || band_tvalid !== 1'b0))
         violation("chan_tready or band_tvalid high while the core is in reset");
+    end
+
+    // band outputs stay 0 from core reset until the first beat
+    if (band_unused) begin
+      if (band_tvalid === 1'b1)
+        band_unused = 0;
+      else if (band_tdata !== '0 || band_tuser !== '0 || band_tlast !== 1'b0)
+        violation("band_tdata, band_tuser or band_tlast not 0 between core reset and the first band beat");
     end
 
     if (core_rst_n === 1'b1 && !core_reset_between && waiting && !ready_at_edge) begin
