@@ -8,6 +8,14 @@ run_reference = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(f
 PNR_EXE := $(shell command -v laypnr)
 run_pnr = $(PNR_EXE) -exit -no_splash -threads $(THREADS) $(1)
 
+# The tree builder spends skew on timing unless a limit bounds it. The trunk
+# alone gets the wider rule.
+export CTS_ARGS := -max_skew 0.25 -apply_ndr root_only
+
+# Setup repair otherwise resizes and rebuffers the whole design before
+# routing, paths that meet included (9,600 buffers after the tree).
+export LAYOUT_REPAIR_ARGS := -few_cells
+
 # simulator
 SIMULATOR := poppy
 
