@@ -23,6 +23,7 @@ NETLIST := $(SYNTH_OUT)/$(DESIGN).v
 ORFS_HOME := $(CURDIR)/$(BUILD)/orfs
 RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/base
 REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/base
+LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base
 PLACE_OUT := $(BUILD)/place
 FLOORPLAN_OUT := $(BUILD)/floorplan
 
@@ -38,11 +39,20 @@ BANNED_PATTERN := dlygate4sd|dlymetal6s|clkdlybuf4s|a2111oi_1\b|o2111ai_1\b|a41o
 # content stamps: a stage runs again when the hash of its inputs changes
 hash = $(shell (echo $(1); cat $(1) 2>/dev/null) | sha256sum | cut -c1-16)
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
-FLOW_INPUTS := $(NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk $(wildcard flow/*.tcl)
+FLOW_INPUTS := $(NETLIST) constraints/func.sdc constraints/flow.sdc flow/config.mk tools/tools.mk \
+               $(addprefix flow/,floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl export.tcl)
 FLOORPLAN_INPUTS := $(FLOW_INPUTS) $(KIT_COPY)/kit.done
+PLACE_INPUTS := $(addprefix flow/,io.tcl scan_stitch.tcl scan_enable.tcl tie_padding.tcl report_place.tcl \
+                equivalence_netlist.tcl)
+CTS_INPUTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/report_stage.tcl
+ROUTE_INPUTS := flow/global_route.tcl flow/antennas.tcl flow/report_stage.tcl flow/report_route.tcl
+FINAL_INPUTS := flow/report_stage.tcl flow/gds_final.py
 SYNTH_STAMP := $(STAMPS)/synth-$(call hash,$(SYNTH_INPUTS))
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call hash,$(FLOORPLAN_INPUTS))
-PLACE_STAMP := $(STAMPS)/place-$(call hash,$(FLOORPLAN_STAMP) $(RESULTS)/2_floorplan.odb)
+PLACE_STAMP := $(STAMPS)/place-$(call hash,$(FLOORPLAN_STAMP) $(PLACE_INPUTS) $(RESULTS)/2_floorplan.odb)
+CTS_STAMP := $(STAMPS)/cts-$(call hash,$(PLACE_STAMP) $(CTS_INPUTS) $(RESULTS)/3_place.odb)
+ROUTE_STAMP := $(STAMPS)/route-$(call hash,$(CTS_STAMP) $(ROUTE_INPUTS) $(RESULTS)/4_cts.odb)
+FINAL_STAMP := $(STAMPS)/final-$(call hash,$(ROUTE_STAMP) $(FINAL_INPUTS) $(RESULTS)/5_route.odb)
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
@@ -52,8 +62,23 @@ PNR_ENV := LIB_FILES="$(SLOW_LIB) $(foreach name,$(SRAM_NAMES),$(CURDIR)/$(KIT_C
                       $(foreach name,$(SRAM_NAMES),$(CURDIR)/$(KIT_COPY)/$(name).lef)" \
            PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(CURDIR)/constraints/func.sdc
 
-.PHONY: all synth floorplan place equivalence floorplan-check ci-flow ci picture kit clean
-.PHONY: synth-stage floorplan-stage place-stage
+# timing of a stage in both modes, at both corners, one session each
+# Routed stages are extracted with the kit's rules, maximum at the slow corner
+# and minimum at the fast one.
+TIMING_CORNERS := ss_100C_1v60 ff_n40C_1v95
+SRAM_COPY_LIBS := $(foreach name,$(SRAM_NAMES),$(CURDIR)/$(KIT_COPY)/$(name)_TT_1p8V_25C.lib)
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+corner_env = CORNER=$(1) LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_COPY_LIBS)" \
+             RULES=$(RC_RULES).$$([ $(1) = ss_100C_1v60 ] && echo max || echo min).calibre
+report_stage = for mode in func shift; do for corner in $(TIMING_CORNERS); do \
+                 ODB=$(1) SDC=constraints/$$mode.sdc MODE=$$mode $(call corner_env,$$corner) PARASITICS=$(2) \
+                 REPORT=$(3)/timing_$${mode}_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) BANNED_PATTERN='$(BANNED_PATTERN)' \
+                 $(call run_pnr,flow/report_stage.tcl) > $(3)/report_$${mode}_$$corner.log 2>&1 \
+                 || { tail -20 $(3)/report_$${mode}_$$corner.log; exit 1; }; \
+               done; done; cat $(3)/*.summary
+
+.PHONY: all synth floorplan place cts route final equivalence floorplan-check ci-flow ci picture routed-picture
+.PHONY: clock-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
 
 all: place
 
@@ -98,7 +123,7 @@ floorplan-stage: $(FLOORPLAN_STAMP)
 $(FLOORPLAN_STAMP):
 	rm -rf $(ORFS_HOME) && mkdir -p $(RESULTS) $(FLOORPLAN_OUT) $(STAMPS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	echo 'source $(CURDIR)/constraints/flow.sdc' > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$(FLOORPLAN_OUT)/$(DESIGN).def $(PNR_ENV) $(call run_pnr,flow/export.tcl)
 	touch $@
@@ -117,6 +142,75 @@ $(PLACE_STAMP):
 	REPORT=$(PLACE_OUT)/timing.txt BANNED_PATTERN='$(BANNED_PATTERN)' $(PNR_ENV) $(call run_pnr,flow/report_place.tcl)
 	cat $(PLACE_OUT)/summary.txt
 	touch $@
+
+# clock trees, then setup and hold repair against the trees
+CTS_OUT := $(BUILD)/cts
+cts: place
+	@$(MAKE) --no-print-directory cts-stage
+
+cts-stage: $(CTS_STAMP)
+
+$(CTS_STAMP):
+	rm -f $(RESULTS)/4_* && rm -rf $(CTS_OUT) && mkdir -p $(CTS_OUT)
+	$(ORFS) do-cts
+	$(call report_stage,$(RESULTS)/4_cts.odb,placement,$(CTS_OUT))
+	touch $@
+
+# global route, antenna repair, detailed route and fill cells
+ROUTE_OUT := $(BUILD)/route
+route: cts
+	@$(MAKE) --no-print-directory route-stage
+
+route-stage: $(ROUTE_STAMP)
+
+$(ROUTE_STAMP):
+	rm -f $(RESULTS)/5_* && rm -rf $(ROUTE_OUT) && mkdir -p $(ROUTE_OUT)
+	$(ORFS) do-route
+	tclsh flow/report_route.tcl $(LOGS) $(REPORTS) $(ROUTE_OUT)/summary_route.txt
+	$(call report_stage,$(RESULTS)/5_route.odb,extraction,$(ROUTE_OUT))
+	touch $@
+
+# metal fill, the final database and its GDS
+# The GDS is streamed with a copy of the platform's technology file that puts
+# metal fill on the kit's fill layers and leaves out the soft placement
+# blockages, which would land on a layer of their own.
+FINAL_OUT := $(BUILD)/final
+LAYER_MAP := $(BUILD)/klayout/sky130hd.lyt
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+final: route
+	@$(MAKE) --no-print-directory final-stage
+
+final-stage: $(FINAL_STAMP)
+
+$(LAYER_MAP): $(PLATFORM_DIR)/sky130hd.lyt Makefile
+	mkdir -p $(dir $@)
+	sed -e "s|<layer-map>layer_map('areaid.analog|<layer-map>layer_map($(FILL_LAYERS);'areaid.analog|" \
+	    -e "s|<produce-placement-blockages>true|<produce-placement-blockages>false|" $< > $@
+	grep -q "met1.FILL : 36/28" $@ && grep -q "<produce-placement-blockages>false" $@
+
+$(FINAL_STAMP): $(LAYER_MAP)
+	rm -f $(RESULTS)/6_* && rm -rf $(FINAL_OUT) && mkdir -p $(FINAL_OUT)
+	$(ORFS) do-final
+	$(ORFS) KLAYOUT_TECH_FILE=$(CURDIR)/$(LAYER_MAP) do-gds
+	python3 flow/gds_final.py $(RESULTS)/6_final.gds $(FINAL_OUT)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.def $(FINAL_OUT)/$(DESIGN).def
+	cp $(RESULTS)/6_final.v $(FINAL_OUT)/$(DESIGN).v
+	$(call report_stage,$(RESULTS)/6_final.odb,extraction,$(FINAL_OUT))
+	touch $@
+
+# skew and insertion delay at the port registers and the SRAMs, from the final
+# database, in each mode and corner, one session each
+CLOCK_OUT := $(BUILD)/clock_report
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+clock-report: final
+	rm -rf $(CLOCK_OUT) && mkdir -p $(CLOCK_OUT)
+	for corner in $(TIMING_CORNERS); do for mode in func shift; do \
+	  ODB=$(CLOCK_ODB) MODE=$$mode SDC=constraints/$$mode.sdc $(call corner_env,$$corner) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(CLOCK_OUT)/$${mode}_$$corner.txt \
+	  $(call run_pnr,scripts/clock_report.tcl) > $(CLOCK_OUT)/$${mode}_$$corner.log 2>&1 \
+	  || { tail -5 $(CLOCK_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	  cat $(CLOCK_OUT)/$${mode}_$$corner.txt; \
+	done; done
 
 # equivalence of the placed netlist with the RTL, scan held off
 EQ_DIR := $(BUILD)/equivalence
@@ -141,7 +235,7 @@ ci-flow: synth floorplan place equivalence floorplan-check
 # function, the flow to placement, then the constraints and taps on the placed design
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_OUT)/$(DESIGN).def --out $(BUILD)/ci/early
 
@@ -150,12 +244,18 @@ ci:
 # some 1,600 pixels across. Sixteen colours then keep the file small.
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                 $(foreach name,$(SRAM_NAMES),$(KIT)/sky130_sram_macros/lef/$(name).lef)
+draw_picture = mkdir -p $(BUILD)/picture runs && \
+  QT_QPA_PLATFORM=offscreen LEF_FILES="$(PICTURE_LEFS)" DEF=$(1) WIDTH=1600 \
+  IMAGE=$(BUILD)/picture/$(2).png openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
+  > $(BUILD)/picture/$(2).log 2>&1 || { tail -20 $(BUILD)/picture/$(2).log; exit 1; }; \
+  convert $(BUILD)/picture/$(2).png -colors 16 PNG8:runs/$(2).png
+
 picture: place
-	mkdir -p $(BUILD)/picture runs
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PICTURE_LEFS)" DEF=$(PLACE_OUT)/$(DESIGN).def WIDTH=1600 \
-	  IMAGE=$(BUILD)/picture/placed.png openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
-	  > $(BUILD)/picture/picture.log 2>&1 || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
-	convert $(BUILD)/picture/placed.png -colors 16 PNG8:runs/placed.png
+	$(call draw_picture,$(PLACE_OUT)/$(DESIGN).def,placed)
+
+# picture of the routed design
+routed-picture: final
+	$(call draw_picture,$(FINAL_OUT)/$(DESIGN).def,routed)
 
 clean:
 	rm -rf $(BUILD)/*

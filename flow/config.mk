@@ -9,7 +9,11 @@ export DESIGN_NICKNAME = praxidike_smg
 # inputs
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/praxidike_smg.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The layout is timed with the flow's constraints, which leave scan free.
+# LAYOUT_SDC names them again for the stages after the clock tree, where the
+# flow has unset SDC_FILE.
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export SDC_FILE = $(LAYOUT_SDC)
 
 # SRAM views: run-time copies without the 0.04 ns pin slew limit and with
 # antenna gate areas on the inputs
@@ -47,16 +51,41 @@ export IO_PLACER_V = met2
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The six lanes' output registers meet the band accumulator's muxes right of
+# the middle, where 0.62 and the placer's own routing aim of 1.0 left about
+# 370 overflowing gcell edges. The lower aim swells the cells there alone.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 # repairs during global placement see wires that are still long; only the
 # resizer after placement changes the netlist
 export GPL_KEEP_OVERFLOW = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# repair, at both corners
+# Hold is repaired with 0.1 ns in hand, which the extracted wires of the fast
+# corner take up in part.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# finish
+export USE_FILL = 1
 
 export SKIP_REPORT_METRICS = 1
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1

@@ -163,6 +163,165 @@ foreach net [lsort -unique $ties] {
     }
 }
 
+# kind of cell, by its pins
+proc cell_kind {master} {
+    set name [$master getName]
+    if {[info exists ::cell_kinds($name)]} {
+        return $::cell_kinds($name)
+    }
+    set pins [lmap mterm [$master getMTerms] { $mterm getName }]
+    if {[$master isBlock]} {
+        set kind block
+    } elseif {"GCLK" in $pins} {
+        set kind gate
+    } elseif {"CLK" in $pins || "CLK_N" in $pins} {
+        set kind flop
+    } elseif {"GATE" in $pins || "GATE_N" in $pins} {
+        set kind latch
+    } else {
+        set kind logic
+    }
+    set ::cell_kinds($name) $kind
+    return $kind
+}
+
+# registers in the fan-in of a register's data, clock and reset pins, through
+# clock gates, whose latches settle once their enable is known
+proc cone_registers {inst} {
+    set todo {}
+    foreach pin {D CLK CLK_N RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            lappend todo [$iterm getNet]
+        }
+    }
+    set seen [dict create]
+    set registers {}
+    set cells 0
+    while {[llength $todo]} {
+        set net [lindex $todo end]
+        set todo [lreplace $todo end end]
+        if {$net eq "NULL"} {
+            return unknown
+        }
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            if {[llength [$net getBTerms]]} continue
+            return unknown
+        }
+        set kind [cell_kind [$driver getMaster]]
+        if {$kind in {block flop latch}} {
+            lappend registers $driver
+            continue
+        }
+        if {[incr cells] > 400} {
+            return unknown
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend todo [$iterm getNet]
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+proc set_or_reset {inst} {
+    expr {[cell_kind [$inst getMaster]] eq "flop" &&
+          ([$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL")}
+}
+
+# Flip-flops known from reset on in functional mode: those with a set or reset
+# whose cones hold only such flip-flops, ports and ties, taken as the largest
+# set that is closed so. Cones of over 400 cells count as unknown.
+set cones [dict create]
+foreach inst [$block getInsts] {
+    if {![set_or_reset $inst]} continue
+    set registers [cone_registers $inst]
+    if {$registers ne "unknown"} {
+        dict set cones $inst $registers
+    }
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    dict for {inst registers} $cones {
+        foreach register $registers {
+            if {![dict exists $cones $register]} {
+                dict unset cones $inst
+                set changed 1
+                break
+            }
+        }
+    }
+}
+set ::known_after_reset [dict keys $cones]
+utl::info FLW 736 "[llength $::known_after_reset] flip-flops known from reset on"
+
+# flip-flops whose own cone holds only set or reset flip-flops
+proc reset_fed {inst} {
+    set registers [cone_registers $inst]
+    if {$registers eq "unknown"} {
+        return 0
+    }
+    foreach register $registers {
+        if {![set_or_reset $register]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The last flip-flop of a chain drives its scan output, which must be 0 after a
+# functional reset. A flip-flop of the chain with an asynchronous reset (no
+# set) is moved there: the nearest to the chain's end that is known from reset
+# on, if one lies within 400 um, else the nearest whose own cone holds only set
+# or reset flip-flops. The first stage of a synchronizer never ends a chain.
+proc reset_end {body} {
+    lassign [center [lindex $body end]] end_x end_y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set candidates {}
+    foreach inst $body {
+        if {[$inst findITerm RESET_B] eq "NULL" || [$inst findITerm SET_B] ne "NULL"} continue
+        if {[string match "*sync_first*" [$inst getName]]} continue
+        lassign [center $inst] x y
+        lappend candidates [list $inst [expr {abs($x - $end_x) + abs($y - $end_y)}]]
+    }
+    set chosen ""
+    foreach item [lsort -integer -index 1 $candidates] {
+        lassign $item inst distance
+        if {$distance > 400 * $dbu} break
+        if {$inst in $::known_after_reset} {
+            set chosen $inst
+            set rule "known from reset on"
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        foreach item [lsort -integer -index 1 $candidates] {
+            lassign $item inst distance
+            if {[reset_fed $inst]} {
+                set chosen $inst
+                set rule "fed by set or reset flip-flops"
+                break
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        return ""
+    }
+    utl::info FLW 737 [format "%s ends a chain, %s, moved %.0f um" [$chosen getName] $rule [expr {$distance / double($dbu)}]]
+    set index [lsearch -exact $body $chosen]
+    return [concat [lreplace $body $index $index] [list $chosen]]
+}
+
 # stitch
 set latch_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set report {}
@@ -194,11 +353,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [net_of $latch Q]
     }
 
-    # no chain may end on the first stage of a synchronizer
-    for {set last [expr {[llength $body] - 1}]} {$last >= 0} {incr last -1} {
-        if {![string match "*sync_first*" [[lindex $body $last] getName]]} break
+    set ordered [reset_end $body]
+    if {$ordered eq ""} {
+        utl::error FLW 735 "chain $chain has no flip-flop with a reset to end on"
     }
-    set body [concat [lreplace $body $last $last] [list [lindex $body $last]]]
+    set body $ordered
     foreach inst $body {
         [$inst findITerm SCD] connect $previous
         set previous [net_of $inst Q]
@@ -210,57 +369,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
-# scan enable buffer tree, by bisection of the loads
-proc bisect {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]
-}
-
-set scan_en [[$block findBTerm scan_en] getNet]
-set loads {}
-foreach iterm [$scan_en getITerms] {
-    lappend loads [list $iterm {*}[center [$iterm getInst]]]
-}
-set level 0
-set buffers 0
-while {[llength $loads] > 12} {
-    set master [$db findMaster [expr {$level ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]]
-    set next {}
-    foreach group [bisect $loads [expr {$level ? 12 : 24}]] {
-        set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$buffers"]
-        set net [odb::dbNet_create $block "scan_en_tree_${level}_$buffers"]
-        incr buffers
-        set x 0
-        set y 0
-        foreach item $group {
-            lassign $item iterm item_x item_y
-            $iterm disconnect
-            $iterm connect $net
-            incr x $item_x
-            incr y $item_y
-        }
-        [$buffer findITerm X] connect $net
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $scan_en
-        lappend next [list [$buffer findITerm A] $x $y]
-    }
-    set loads $next
-    incr level
-}
-lappend report "scan enable tree: $buffers buffers in $level levels"
-
-# supplies of the latches and buffers
+# supplies of the lockup latches
 global_connect
 
 set file [open $::env(REPORTS_DIR)/scan_chains.txt w]

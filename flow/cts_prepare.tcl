@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] tie_padding.tcl]
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+# Each SRAM clock pin gets a clock buffer of its own beside it, dont_touch.
+# The tree builder then takes the buffer's input as a sink like a register's
+# clock pin and balances it with them, where it would otherwise put the SRAMs
+# on a tree of their own.
+set srams 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {clk0 clk1} {
+        set box [[$inst findITerm $pin] getBBox]
+        set name "[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_$pin"
+        insert_buffer -load_pins [get_pins "[$inst getName]/$pin"] \
+            -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name ${name}_buffer -net_name $name \
+            -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        incr srams
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {_clk[01]_buffer} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+utl::info FLW 752 "$srams SRAM clock pins behind their own buffers"
+
+# clock gates at the centre of the registers that they drive
+set gates 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [center [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} continue
+    set box [$inst getBBox]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$box getDX] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$box getDY] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr gates
+}
+utl::info FLW 753 "$gates clock gates moved to their registers"
+detailed_placement

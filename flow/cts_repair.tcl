@@ -1,0 +1,78 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The tree builder puts each root at its clock pin on the south edge, and a
+# trunk runs north from there. A root placed at the middle of the registers,
+# or a fixed root buffer at the pin, cost 0.4 to 0.6 ns more insertion delay,
+# so the roots are only checked here.
+foreach clock {core_clk ring_clk} {
+    set port [$block findBTerm $clock]
+    set pin [$port getBBox]
+    set iterms [[$port getNet] getITerms]
+    if {[llength $iterms] != 1} {
+        utl::error FLW 761 "$clock drives [llength $iterms] pins, not one root"
+    }
+    set root [[lindex $iterms 0] getInst]
+    set box [$root getBBox]
+    set distance [expr {(abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])) / double($dbu)}]
+    if {$distance > 100} {
+        utl::warn FLW 762 [format "the root of %s lies %.0f um from its pin" $clock $distance]
+    }
+    utl::info FLW 763 [format "%s root %s (%s), %.1f um from the pin" $clock [$root getName] \
+        [[$root getMaster] getName] $distance]
+}
+
+# Port delays count from the mean clock arrival, which the tree has just set.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# In shift both clocks come in phase from the tester, and every path between
+# the domains is timed for hold. The ring tree is far shallower than the core
+# tree, so clock buffers go in ahead of its root until its mean arrival at the
+# registers meets the core tree's, at the slow corner.
+proc mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {!$count} {
+        utl::error FLW 765 "no register of $clock has a clock arrival"
+    }
+    expr {$sum / $count}
+}
+
+set pin [[$block findBTerm ring_clk] getBBox]
+set location [list [expr {[$pin xCenter] / double($dbu)}] [expr {[$pin yCenter] / double($dbu) + 10}]]
+set core_arrival [mean_arrival core_clk]
+set ring_arrival [mean_arrival ring_clk]
+set start $ring_arrival
+set stages 0
+while {$stages < 40} {
+    insert_buffer -net ring_clk -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
+        -buffer_name ring_clk_delay -net_name ring_clk_delay
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival ring_clk] - $ring_arrival}]
+    set ring_arrival [mean_arrival ring_clk]
+    incr stages
+    if {$ring_arrival + $step / 2 >= $core_arrival} break
+}
+utl::info FLW 764 [format "ring_clk delayed by %d buffers from %.3f to %.3f ns, core_clk at %.3f ns" \
+    $stages $start $ring_arrival $core_arrival]
+foreach inst [$block getInsts] {
+    if {[string match ring_clk_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+detailed_placement
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper {*}[env_var_or_empty LAYOUT_REPAIR_ARGS]
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] tie_padding.tcl]
+
+# Signals keep to met1 to met4, clocks to met3 and met4. The lower layers
+# lose more of their capacity to pin access, which the router otherwise finds
+# only in detailed routing. The placer never sees these values, since it would
+# inflate cells by them. With 0.45, 0.30, 0.10 and 0.10 single horizontal gcell
+# edges overflowed, at the band accumulator and above the lower column banks'
+# read ports, so met1 and met3 keep a little more.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.10
