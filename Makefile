@@ -77,7 +77,8 @@ report_stage = for mode in func shift; do for corner in $(TIMING_CORNERS); do \
                  || { tail -20 $(3)/report_$${mode}_$$corner.log; exit 1; }; \
                done; done; cat $(3)/*.summary
 
-.PHONY: all synth floorplan place cts route final equivalence floorplan-check ci-flow ci picture routed-picture
+.PHONY: all synth floorplan place cts route final equivalence floorplan-check ci-flow ci picture routed-picture \
+        own-checks signoff
 .PHONY: clock-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
 
 all: place
@@ -238,6 +239,22 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_OUT)/$(DESIGN).def --out $(BUILD)/ci/early
+
+# the project's own checks: floorplan and scan on the placed design, the rest on
+# the final one
+SIGNOFF_CORES ?= 12
+own-checks: final floorplan-check clock-report
+	$(MAKE) --no-print-directory CHECK_NETLIST=$(FINAL_OUT)/$(DESIGN).v CHECK_DEF=$(FINAL_OUT)/$(DESIGN).def \
+	  scan-shift xcheck utilization banned-cells
+	$(MAKE) --no-print-directory eco-kit eco-kit-check
+
+# every level from the sources to GDS, the whole sign-off and the own checks;
+# both run even when the first fails, and either failure fails the target
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # picture of the placed design
 # The viewer draws no cells at more than about 2 um a pixel, so the die needs
