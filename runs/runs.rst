@@ -12,6 +12,8 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 001   751a1a7  placement 4, 30,310    +0.119  0     not run  n/a   not run    0      4.11 mm2 core, 50.2% utilized
 002   b757b13  placement 6, 36,232    +0.566  0     not run  n/a   not run    0      5.03 mm2 core, 50.1% utilized
+003   4f5035a  GDS       6, 39,710    +0.283  0     +0.048   0     0 router   0      5.03 mm2 core, 50.8% utilized
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
-Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst.
+Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
+003-clock-tree-and-routing.rst. Run 003's timing is sign-off's, on its own extraction.
