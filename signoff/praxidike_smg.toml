@@ -38,3 +38,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from ring_clk registers to core_clk registers"
+
+# register handshake between the ring node and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.xfer_ack", "u_ring.xfer_req"]
+reason = "request and acknowledge of the four-phase register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.xfer_wdata", "u_ring.xfer_addr", "u_ring.xfer_write"]
+reason = "held write data, address and direction, stable from before the request rises until the acknowledge is seen; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+to = ["u_ring.read_data"]
+reason = "read hold, loaded before the acknowledge rises and stable until the next request; the ring takes it only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_core.sync_first", "u_rst_core.sync_second", "u_ring.u_core_sync.sync_first"]
+reason = "core reset port, released through the core's reset synchronizer and seen by the ring node through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.sync_first", "u_rst_ring.sync_second"]
+reason = "ring reset port, released through the ring's reset synchronizer"
