@@ -644,3 +644,26 @@ total                           38,000         25,613         31,042
 The counts are synthesized cells with every register kept, before scan, taps and
 repair. At six lanes the slot at K = 16 needs 8 x 1,650 lane cycles per carrier
 instead of 8 x 2,200.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eb3f37d. The first full sign-off of the routed design found
+nothing that needed an RTL change. From the freeze on, an RTL change needs a reason from
+a report, a review finding or a failing test.
+
+The outline is fixed with it, from the synthesized area of the frozen RTL:
+
+============================== ==================================================
+Quantity                       Value
+============================== ==================================================
+standard cells, synthesized    372,307 um2 (30,743 cells, no scan)
+standard cells, placed         484,217 um2 (with scan flip-flops and repair)
+standard cells, final          509,424 um2 (with the clock trees and hold buffers)
+taps                           47,662 um2
+macros                         1,997,891 um2
+core                           2,594.86 x 1,939.36 um (48.05% with the synthesized
+                               cells, 50.77% with the final ones)
+die                            2,615.10 x 1,961.12 um
+============================== ==================================================

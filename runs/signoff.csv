@@ -1,0 +1,16 @@
+name,figure,value
+praxidike_smg,bench_slot_cycles,27641
+praxidike_smg,bench_tail_cycles,3676
+praxidike_smg,cell_area_um2,509424
+praxidike_smg,core_area_um2,5.03237e+06
+praxidike_smg,die_area_um2,5.12852e+06
+praxidike_smg,excepted_endpoints,7574
+praxidike_smg,exceptions,12
+praxidike_smg,hold_slack_ns,0.047556
+praxidike_smg,max_delays_ns,12
+praxidike_smg,period_ns,13.0208
+praxidike_smg,power_mw,101.96
+praxidike_smg,setup_slack_ns,0.283375
+praxidike_smg,synth_cells,30743
+praxidike_smg,timed_endpoints,45764
+praxidike_smg,wire_length_um,2.40074e+06
