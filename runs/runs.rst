@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row for each layout run that decided something. WNS, TNS and hold are at
-ss_100C_1v60 (hold at ff_n40C_1v95) in func, with 5% OCV and 0.4 ns setup uncertainty.
+One row for each layout run that decided something. WNS and TNS are at ss_100C_1v60 in
+func, and hold is the worst of both modes at every corner (here at ff_n40C_1v95 in
+shift), with 5% OCV, 0.4 ns setup and 50 ps hold uncertainty.
 Placed figures use placement parasitics and ideal clocks. Banned is the count of cells
 that the late kit update bans.
 
