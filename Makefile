@@ -7,8 +7,8 @@ include tools/tools.mk
 include tools/own_checks.mk
 include eco/eco.mk
 
-PDK_ROOT ?= /opt/pdk
-FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
