@@ -1,0 +1,3 @@
+# The repair of the kit update's ECO keeps every frozen cell where it stands
+# and its logic as it is: no cell moves, no new placement, no rebuilt cones.
+export ECO_REPAIR_ARGS := -few_cells -skip_cell_moves -skip_placing_again -skip_remap
