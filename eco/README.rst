@@ -146,3 +146,30 @@ The cell LEF and GDS still hold the banned cells, so the ban acts only where a
 tool honours dont_use. OpenRCX books the coupling between two layers to the
 wire whose table it reads, so a met2 wire over met3 is raised by the met2
 factor.
+
+Repair
+------
+
+``make eco`` repairs a copy of the frozen layout under the patched kit and
+writes ``build/eco/final/praxidike_smg_eco.{def,gds,v}``. The frozen design
+itself is not rebuilt or changed. The stage runs ``eco/eco.tcl`` on the routed
+database before metal fill (``5_route.odb``):
+
+#. The frozen layout is extracted with the patched rules at both corners and
+   timed in func and shift (``build/eco/before``).
+#. The patched Liberty of the slow and fast corners is read with the banned
+   cells as dont_use, and any banned cell is swapped for an allowed one.
+#. Slew and capacitance are repaired with a 5% margin, then setup with
+   0.05 ns and hold with 0.02 ns in hand, on incremental global routes.
+   Frozen cells are neither moved nor removed, and no logic is rebuilt.
+#. Unchanged cells are locked while the new and resized ones are legalized.
+#. The wires of every net whose pins changed or moved are destroyed and
+   routed again, then fillers, metal fill and the supply connections are
+   added as in the frozen flow.
+#. The result is timed again (``build/eco/reports``) and streamed to GDS
+   with the frozen flow's layer map.
+
+``build/eco/reports/changes.txt`` lists each changed cell against the frozen
+layout, and ``banned_cells.txt`` counts the banned cells of the new netlist,
+which must be none. Sign-off reads the result through
+``signoff/praxidike_smg_eco.toml``.

@@ -2,7 +2,9 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 ECO_KIT := build/eco/kit
 
-.PHONY: eco-kit eco-kit-check
+include tools/eco.mk
+
+.PHONY: eco-kit eco-kit-check eco eco-stage eco-before eco-counts
 
 # patched copy of the kit
 eco-kit:
@@ -11,3 +13,67 @@ eco-kit:
 # its check against the installed kit
 eco-kit-check:
 	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 eco/check_kit.py --kit $(ECO_KIT)
+
+# the frozen layout under the patched kit, then repaired on a copy
+ECO_OUT := build/eco
+ECO_NAME = $(DESIGN)_eco
+ECO_PLATFORM := $(ECO_KIT)/platform/sky130hd
+ECO_LIB_DIR := $(ECO_KIT)/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib
+ECO_RULES := $(ECO_KIT)/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.02
+ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+eco_libs = $(ECO_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SRAM_COPY_LIBS)
+eco_report = for mode in func shift; do for corner in $(TIMING_CORNERS); do \
+               rc=$$([ $$corner = ss_100C_1v60 ] && echo max || echo min); \
+               ODB=$(1) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+               LIBS="$(ECO_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_COPY_LIBS)" \
+               RULES=$(ECO_RULES).$$rc.calibre PARASITICS=extraction PLATFORM_DIR=$(ECO_PLATFORM) \
+               REPORT=$(2)/timing_$${mode}_$$corner.txt BANNED_PATTERN='$(BANNED_PATTERN)' \
+               $(call run_pnr,flow/report_stage.tcl) > $(2)/report_$${mode}_$$corner.log 2>&1 \
+               || { tail -20 $(2)/report_$${mode}_$$corner.log; exit 1; }; \
+             done; done; cat $(2)/*.summary
+
+$(ECO_KIT)/summary.txt:
+	$(MAKE) --no-print-directory eco-kit
+
+eco-before: $(ECO_KIT)/summary.txt
+	rm -rf $(ECO_OUT)/before && mkdir -p $(ECO_OUT)/before
+	$(call eco_report,$(RESULTS)/6_final.odb,$(ECO_OUT)/before)
+
+eco: final $(ECO_KIT)/summary.txt
+	@$(MAKE) --no-print-directory eco-stage
+
+# The repair starts from the routed database before metal fill and reads the
+# frozen layout's extraction, fill included, under the patched rules.
+eco-stage: eco-before
+	rm -rf $(ECO_OUT)/work $(ECO_OUT)/final $(ECO_OUT)/reports
+	mkdir -p $(ECO_OUT)/work $(ECO_OUT)/final $(ECO_OUT)/reports
+	START_ODB=$(RESULTS)/5_route.odb DESIGN=$(DESIGN) \
+	SLOW_LIBS="$(call eco_libs,ss_100C_1v60)" FAST_LIBS="$(call eco_libs,ff_n40C_1v95)" \
+	SLOW_SPEF=$(ECO_OUT)/before/timing_func_ss_100C_1v60.spef FAST_SPEF=$(ECO_OUT)/before/timing_func_ff_n40C_1v95.spef \
+	PLATFORM_DIR=$(ECO_PLATFORM) LAYOUT_SDC=constraints/flow.sdc \
+	DONT_USE_CELLS="$(BANNED_CELLS) $(KIT_DONT_USE)" BANNED_PATTERN='$(BANNED_PATTERN)' FILL_CELLS="$(ECO_FILL_CELLS)" \
+	SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	REPORT_DIR=$(ECO_OUT)/reports RESULT_DIR=$(ECO_OUT)/work \
+	$(call run_pnr,eco/eco.tcl) > $(ECO_OUT)/work/eco.log 2>&1 || { tail -30 $(ECO_OUT)/work/eco.log; exit 1; }
+	$(call eco_report,$(ECO_OUT)/work/eco.odb,$(ECO_OUT)/reports)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LAYER_MAP) --output $(ECO_OUT)/work/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lef) --reference-dir $(ECO_OUT)/work
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_OUT)/work/$(DESIGN).def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(KIT)/sky130_sram_macros/gds/$(name).gds)" \
+	  -rd seal_file="" -rd out_file=$(ECO_OUT)/work/$(DESIGN).gds -rd tech_file=$(ECO_OUT)/work/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_OUT)/work/gds.log 2>&1 || { tail -20 $(ECO_OUT)/work/gds.log; exit 1; }
+	python3 flow/gds_final.py $(ECO_OUT)/work/$(DESIGN).gds $(ECO_OUT)/final/$(ECO_NAME).gds
+	cp $(ECO_OUT)/work/$(DESIGN).def $(ECO_OUT)/final/$(ECO_NAME).def
+	cp $(ECO_OUT)/work/$(DESIGN).v $(ECO_OUT)/final/$(ECO_NAME).v
+	$(MAKE) --no-print-directory eco-counts
+
+# changed cells and banned cells of the repaired layout
+eco-counts:
+	head -10 $(ECO_OUT)/reports/changes.txt
+	python3 scripts/banned_cells.py $(ECO_OUT)/final/$(ECO_NAME).v --liberty $(ECO_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --ceiling 0 \
+	  > $(ECO_OUT)/reports/banned_cells.txt 2>&1 || { cat $(ECO_OUT)/reports/banned_cells.txt; exit 1; }
+	cat $(ECO_OUT)/reports/banned_cells.txt

@@ -1,0 +1,275 @@
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+set reports $::env(REPORT_DIR)
+set results $::env(RESULT_DIR)
+
+# patched kit, both corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(START_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+proc connections {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return $pins
+}
+
+# Cells that differ from the frozen layout, by kind, and the nets on their
+# pins before and after.
+proc compare_with_start {block start} {
+    set changed [dict create]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        set name [$inst getName]
+        set pins [connections $inst]
+        if {![dict exists $start $name]} {
+            dict set changed $name added
+        } else {
+            lassign [dict get $start $name] was location orient status before
+            if {[$master getName] ne $was} {
+                dict set changed $name resized
+            } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+                dict set changed $name moved
+            } elseif {$pins ne $before} {
+                dict set changed $name rewired
+            } else {
+                continue
+            }
+            foreach {pin net} $before {
+                dict set touched $net 1
+            }
+        }
+        foreach {pin net} $pins {
+            dict set touched $net 1
+        }
+    }
+    dict for {name state} $start {
+        if {[$block findInst $name] eq "NULL"} {
+            dict set changed $name removed
+            foreach {pin net} [lindex $state 4] {
+                dict set touched $net 1
+            }
+        }
+    }
+    list $changed $touched
+}
+
+# the frozen cells, fillers aside
+set start [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    dict set start [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus] [connections $inst]]
+}
+utl::info ECO 1 "[dict size $start] cells in the frozen layout, fillers aside"
+
+# banned cells
+# A delay cell becomes a plain buffer, and hold repair below restores the
+# delay. A complex gate takes drive 2 of its own function.
+set swaps 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp $::env(BANNED_PATTERN) $name]} continue
+    if {[string match *clkdlybuf4s* $name]} {
+        set twin sky130_fd_sc_hd__clkbuf_1
+    } elseif {[regexp {dlygate4sd|dlymetal6s} $name]} {
+        set twin sky130_fd_sc_hd__buf_1
+    } else {
+        regsub {_1$} $name _2 twin
+    }
+    utl::info ECO 2 "[$inst getName]: $name becomes $twin"
+    replace_cell [$inst getName] $twin
+    incr swaps
+}
+utl::info ECO 3 "$swaps banned cells swapped"
+
+# timing on the frozen wires, extracted with the patched rules
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
+
+proc report_state {label} {
+    set lines {}
+    foreach corner {slow fast} {
+        lappend lines [format "%-7s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" $label $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    lappend lines [format "%-7s slew violations %d, capacitance violations %d, fanout violations %d" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    set file [open $::env(REPORT_DIR)/eco_$label.txt w]
+    puts $file [join $lines "\n"]
+    close $file
+    puts [join $lines "\n"]
+}
+report_state before
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/eco_before_limits.txt
+
+# repair on incremental global routes
+remove_fillers
+source $flow_dir/global_route.tcl
+global_route -start_incremental
+
+# The scan enable tree is dont_touch, so that repair builds no tree of its
+# own. Its nets that break a slew limit under the new wire capacitance are
+# freed for the repair of limits alone, then held again.
+set freed {}
+set file [open $reports/eco_before_limits.txt]
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} continue
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || ![$db_net isDoNotTouch] || [list net [$db_net getName]] in $freed} continue
+    $db_net setDoNotTouch 0
+    lappend freed [list net [$db_net getName]]
+    foreach iterm [$db_net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [$driver isDoNotTouch]} {
+            $driver setDoNotTouch 0
+            lappend freed [list inst [$driver getName]]
+        }
+    }
+}
+close $file
+utl::info ECO 4 "[llength $freed] dont_touch nets and cells freed for slew repair"
+repair_design -slew_margin 5 -cap_margin 5
+foreach item $freed {
+    lassign $item kind name
+    set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+    if {$object ne "NULL"} {
+        $object setDoNotTouch 1
+    }
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+report_state repaired
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# then set back, so that only those can move.
+set changed [lindex [compare_with_start $block $start] 0]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $changed $name] && [dict get $changed $name] in {added resized}} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+source $flow_dir/tie_padding.tcl
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $reports/eco_placement.txt
+
+# wires of every net whose pins changed or moved
+lassign [compare_with_start $block $start] changed touched
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info ECO 5 "wires of $destroyed nets destroyed"
+
+set congestion $reports/eco_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+
+# Diodes go in only where the new routes break a rule, with the flow's margin.
+set faults [check_antennas -report_file $reports/eco_grt_antennas.txt]
+if {$faults} {
+    set relocked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+            $inst setPlacementStatus LOCKED
+            lappend relocked $inst
+        }
+    }
+    repair_antennas -iterations 5 -ratio_margin 30
+    foreach inst $relocked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/eco_drt_antennas.txt
+
+# fillers, metal fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+density_fill -rules $::env(PLATFORM_DIR)/fill.json
+global_connect
+
+# changes against the frozen layout, the router's diodes included
+set changed [lindex [compare_with_start $block $start] 0]
+set counts [dict create added 0 resized 0 removed 0 moved 0 rewired 0]
+set resized_moved 0
+dict for {name kind} $changed {
+    dict incr counts $kind
+    if {$kind eq "resized" && [[$block findInst $name] getLocation] ne [lindex [dict get $start $name] 1]} {
+        incr resized_moved
+    }
+}
+set cells 0
+dict for {name state} $start {
+    set master [[ord::get_db] findMaster [lindex $state 0]]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+        incr cells
+    }
+}
+set cell_changes [expr {[dict get $counts added] + [dict get $counts resized] + [dict get $counts removed] \
+    + [dict get $counts moved]}]
+set file [open $reports/changes.txt w]
+puts $file [format "frozen standard cells (taps and fillers aside): %d" $cells]
+dict for {kind count} $counts {
+    puts $file [format "%-8s %d" $kind $count]
+}
+puts $file [format "resized cells that legalization moved: %d" $resized_moved]
+puts $file [format "changed share (added, resized, removed, moved): %.2f%%" [expr {100.0 * $cell_changes / $cells}]]
+puts $file [format "nets with wires destroyed: %d" $destroyed]
+puts $file [format "banned cells swapped: %d" $swaps]
+foreach name [lsort [dict keys $changed]] {
+    set inst [$block findInst $name]
+    set master [expr {$inst eq "NULL" ? "-" : [[$inst getMaster] getName]}]
+    puts $file "[dict get $changed $name] $name $master"
+}
+close $file
+
+# results
+write_db $results/eco.odb
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_def $results/$::env(DESIGN).def
+write_verilog -remove_cells $physical $results/$::env(DESIGN).v

@@ -1,0 +1,121 @@
+include = "signoff/praxidike_smg.limits.toml"
+name = "praxidike_smg_eco"
+design = "design.json"
+
+# The frozen layout repaired under the late kit update, which make eco-kit
+# writes to build/eco/kit. The frozen layout itself is timed under the patched
+# kit with -D layout=build/final/praxidike_smg.
+[vars]
+layout = "build/eco/final/praxidike_smg_eco"
+
+[files]
+synth = "build/synth/praxidike_smg.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# corners of the locked limits, with the patched Liberty and extraction rules
+[[corner]]
+name = "ss_100C_1v60"
+lib = ["build/eco/kit/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"]
+rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+lib = ["build/eco/kit/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"]
+rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+lib = ["build/eco/kit/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"]
+rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre"
+
+[frozen]
+start = "build/final/praxidike_smg.def"
+keep = ["ports", "pins", "outline", "placement", "logic"]
+except = [
+    "_4838_",
+    "load_slew79307",
+    "load_slew79650",
+    "load_slew80858",
+    "load_slew81390",
+    "load_slew82131",
+    "load_slew82241",
+    "load_slew82848",
+    "u_lane[1].u_mac._2209_",
+    "u_lane[2].u_mac._2209_",
+    "u_lane[3].u_mac._2965_",
+    "u_lane[4].u_mac._2192_",
+    "u_lane[4].u_mac._2592_",
+    "u_lane[5].u_mac._2822_",
+    "u_seq._0976_",
+    "u_stager._2165_",
+]
+reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by under 5 um while every unchanged cell was locked."
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# run-time copies of the kit's abstracts with antenna gate areas on the inputs,
+# made by make kit, because the kit's abstracts state none
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell meets; the SDC holds them to 0.5 ns"
+
+[limits]
+# the planned size in the locked limits is twice the specification's 38,000 cells, so the
+# bar on the synthesized count is tightened to 1.5 times 38,000
+size_ratio = 0.75
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from ring_clk registers to core_clk registers"
+
+# register handshake between the ring node and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.xfer_ack", "u_ring.xfer_req"]
+reason = "request and acknowledge of the four-phase register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.xfer_wdata", "u_ring.xfer_addr", "u_ring.xfer_write"]
+reason = "held write data, address and direction, stable from before the request rises until the acknowledge is seen; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+to = ["u_ring.read_data"]
+reason = "read hold, loaded before the acknowledge rises and stable until the next request; the ring takes it only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_core.sync_first", "u_rst_core.sync_second", "u_ring.u_core_sync.sync_first"]
+reason = "core reset port, released through the core's reset synchronizer and seen by the ring node through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.sync_first", "u_rst_ring.sync_second"]
+reason = "ring reset port, released through the ring's reset synchronizer"
