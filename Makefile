@@ -248,12 +248,15 @@ own-checks: final floorplan-check clock-report
 	  scan-shift xcheck utilization banned-cells
 	$(MAKE) --no-print-directory eco-kit eco-kit-check
 
-# every level from the sources to GDS, the whole sign-off and the own checks;
-# both run even when the first fails, and either failure fails the target
+# every level from the sources to GDS, the ECO included, the whole sign-off of
+# both and the own checks; all run even when one fails, and any failure fails
+# the target
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)_eco || status=1; \
 	exit $$status
 
 # picture of the placed design
