@@ -46,3 +46,14 @@ had no row for the ECO yet. Two gates with an open output, which the router's an
 cure added, passed the structure and frozen logic checks. The path that swaps banned
 delay cells for buffers was tried only on a scratch copy seeded with three delay cells;
 the swap of drive-1 logic cells is untested, because the design has none of them.
+
+The whole sign-off of the ECO configuration, with ``--record`` given, then ended::
+
+   PASS  frozen       6 of 6 items passed, 279 s
+   PASS  corners      17 of 17 items passed, 234 s
+   PASS  drc          3 of 3 items passed, 1353 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS praxidike_smg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its equivalence check proves the ECO netlist equal to the synthesized netlist of the
+frozen RTL, and its rtl check proves it against the RTL.

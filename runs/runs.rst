@@ -15,7 +15,7 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 002   b757b13  placement 6, 36,232    +0.566  0     not run  n/a   not run    0      5.03 mm2 core, 50.1% utilized
 003   4f5035a  GDS       6, 39,710    +0.283  0     +0.048   0     0 router   0      5.03 mm2 core, 50.8% utilized
 004   4f5035a  sign-off  6, 39,710    +0.283  0     +0.048   0     0 markers  0      SIGNOFF PASS on the layout of 003
-005   667cf0a  ECO       6, 39,844    +0.194  0     +0.066   0     0 markers  0      patched kit, 0.51% of cells changed
+005   667cf0a  ECO       6, 39,844    +0.194  0     +0.066   0     0 markers  0      SIGNOFF PASS, 0.51% changed
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
