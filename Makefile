@@ -279,3 +279,31 @@ routed-picture: final
 
 clean:
 	rm -rf $(BUILD)/*
+
+# views for the integration: GDS, netlist, abstract, constraints, and at each
+# corner a timing model with its extraction
+# The target takes the frozen files as they stand. Through final it would
+# rebuild the layout whenever this Makefile is newer than the layer map.
+HANDOFF_OUT := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+define handoff_views
+rm -rf $(HANDOFF_OUT)/$(2) $(HANDOFF_OUT)/work/$(2) && mkdir -p $(HANDOFF_OUT)/$(2) $(HANDOFF_OUT)/work/$(2)
+cp $(6).gds $(HANDOFF_OUT)/$(2)/$(2).gds
+cp $(6).v $(HANDOFF_OUT)/$(2)/$(2).v
+grep -v '^\s*set_driving_cell' constraints/func.sdc > $(HANDOFF_OUT)/work/$(2)/func.sdc
+for view in $(HANDOFF_CORNERS); do corner=$${view%:*}; \
+  first=$$([ $$view = $(firstword $(HANDOFF_CORNERS)) ] && echo 1 || true); \
+  ODB=$(1) CORNER=$$corner LIBS="$(3)/sky130_fd_sc_hd__$$corner.lib $(SRAM_COPY_LIBS)" \
+  RULES=$(4).$${view#*:}.calibre PLATFORM_DIR=$(5) SDC=$(HANDOFF_OUT)/work/$(2)/func.sdc \
+  LIB_OUT=$(HANDOFF_OUT)/$(2)/$(2)_$$corner.lib SPEF_OUT=$(HANDOFF_OUT)/$(2)/$(2)_$$corner.spef \
+  LEF_OUT=$${first:+$(HANDOFF_OUT)/$(2)/$(2).lef} SDC_OUT=$${first:+$(HANDOFF_OUT)/$(2)/$(2).sdc} \
+  $(call run_pnr,flow/handoff.tcl) > $(HANDOFF_OUT)/work/$(2)/$$corner.log 2>&1 \
+  || { tail -20 $(HANDOFF_OUT)/work/$(2)/$$corner.log; exit 1; }; \
+  grep FLW $(HANDOFF_OUT)/work/$(2)/$$corner.log; \
+done
+ls -l $(HANDOFF_OUT)/$(2)
+endef
+
+.PHONY: handoff
+handoff: $(RESULTS)/6_final.odb $(FINAL_OUT)/$(DESIGN).gds $(FINAL_OUT)/$(DESIGN).v
+	$(call handoff_views,$(RESULTS)/6_final.odb,$(DESIGN),$(KIT)/sky130_fd_sc_hd/lib,$(RC_RULES),$(PLATFORM_DIR),$(FINAL_OUT)/$(DESIGN))

@@ -77,3 +77,8 @@ eco-counts:
 	python3 scripts/banned_cells.py $(ECO_OUT)/final/$(ECO_NAME).v --liberty $(ECO_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --ceiling 0 \
 	  > $(ECO_OUT)/reports/banned_cells.txt 2>&1 || { cat $(ECO_OUT)/reports/banned_cells.txt; exit 1; }
 	cat $(ECO_OUT)/reports/banned_cells.txt
+
+# views of the repaired layout for the integration, under the patched kit
+.PHONY: eco-handoff
+eco-handoff: $(ECO_OUT)/work/eco.odb $(ECO_OUT)/final/$(ECO_NAME).gds $(ECO_OUT)/final/$(ECO_NAME).v $(ECO_KIT)/summary.txt
+	$(call handoff_views,$(ECO_OUT)/work/eco.odb,$(ECO_NAME),$(ECO_LIB_DIR),$(ECO_RULES),$(ECO_PLATFORM),$(ECO_OUT)/final/$(ECO_NAME))
