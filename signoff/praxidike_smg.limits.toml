@@ -84,3 +84,7 @@ max = 38000
 [[goal]]
 figure = "bench_max_tail_cycles"
 max = 7000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5128600

@@ -75,8 +75,8 @@ name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell meets; the SDC holds them to 0.5 ns"
 
 [limits]
-# the planned size in the locked limits is twice the specification's 38,000 cells, so the
-# bar on the synthesized count is tightened to 1.5 times 38,000
+# the locked cells entry is a ceiling; the bar on the synthesized count is held to
+# 1.5 times the specification's estimate of 38,000 cells
 size_ratio = 0.75
 
 [[inserted]]
