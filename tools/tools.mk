@@ -16,6 +16,12 @@ export CTS_ARGS := -max_skew 0.25 -apply_ndr root_only
 # routing, paths that meet included (9,600 buffers after the tree).
 export LAYOUT_REPAIR_ARGS := -few_cells
 
+# The router cures antennas with metal bridges alone; what they leave gets
+# diodes alone. Left to itself it also adds buffers with an open output as
+# gate load.
+export DETAILED_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -bridge_antennas
+export ANTENNA_CURE_ARGS := -diode_only
+
 # simulator
 SIMULATOR := poppy
 
