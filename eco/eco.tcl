@@ -198,9 +198,9 @@ set congestion $reports/eco_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
 
-# Diodes go in only where the new routes break a rule, with the flow's margin.
-set faults [check_antennas -report_file $reports/eco_grt_antennas.txt]
-if {$faults} {
+# Diodes go in beside cells that are all locked, so that none of them moves.
+proc add_diodes {args} {
+    set block [ord::get_db_block]
     set relocked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
@@ -208,13 +208,26 @@ if {$faults} {
             lappend relocked $inst
         }
     }
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas {*}$args {*}$::env(ECO_ANTENNA_ARGS)
     foreach inst $relocked {
         $inst setPlacementStatus PLACED
     }
 }
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# diodes only where the new routes break a rule, with the flow's margin
+if {[check_antennas -report_file $reports/eco_grt_antennas.txt]} {
+    add_diodes -ratio_margin 30
+}
+
+# What the router's metal bridges leave gets diodes, and a new route.
+set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$::env(ECO_ROUTE_ARGS)]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    add_diodes
+    detailed_route {*}$route_args
+    incr rounds
+}
 check_antennas -report_file $reports/eco_drt_antennas.txt
 
 # fillers, metal fill and supplies
