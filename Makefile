@@ -37,6 +37,8 @@ KIT_DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd
 BANNED_PATTERN := dlygate4sd|dlymetal6s|clkdlybuf4s|a2111oi_1\b|o2111ai_1\b|a41oi_1\b
 
 # content stamps: a stage runs again when the hash of its inputs changes
+# A stage that runs removes its own and the later stages' stamps, so that going
+# back to earlier inputs rebuilds what the stages on disk no longer hold.
 hash = $(shell (echo $(1); cat $(1) 2>/dev/null) | sha256sum | cut -c1-16)
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOW_INPUTS := $(NETLIST) constraints/func.sdc constraints/flow.sdc flow/config.mk tools/tools.mk \
@@ -45,7 +47,7 @@ FLOORPLAN_INPUTS := $(FLOW_INPUTS) $(KIT_COPY)/kit.done
 PLACE_INPUTS := $(addprefix flow/,io.tcl scan_stitch.tcl scan_enable.tcl tie_padding.tcl report_place.tcl \
                 equivalence_netlist.tcl)
 CTS_INPUTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/report_stage.tcl
-ROUTE_INPUTS := flow/global_route.tcl flow/antennas.tcl flow/report_stage.tcl flow/report_route.tcl
+ROUTE_INPUTS := flow/global_route.tcl flow/antennas.tcl flow/antennas_route.tcl flow/report_stage.tcl flow/report_route.tcl
 FINAL_INPUTS := flow/report_stage.tcl flow/gds_final.py
 SYNTH_STAMP := $(STAMPS)/synth-$(call hash,$(SYNTH_INPUTS))
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call hash,$(FLOORPLAN_INPUTS))
@@ -79,7 +81,7 @@ report_stage = for mode in func shift; do for corner in $(TIMING_CORNERS); do \
 
 .PHONY: all synth floorplan place cts route final equivalence floorplan-check ci-flow ci picture routed-picture \
         own-checks signoff
-.PHONY: clock-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
+.PHONY: clock-report ring-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
 
 all: place
 
@@ -104,6 +106,7 @@ $(BUILD)/rtl.f: $(RTL_FILES)
 	printf '%s\n' $(RTL_FILES) > $@
 
 $(SYNTH_STAMP): $(RTL_LIST)
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix -*,synth floorplan place cts route final))
 	rm -rf $(SYNTH_OUT) && mkdir -p $(SYNTH_OUT) $(STAMPS)
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_OUT) THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) \
 	SRAM_LIBS="$(SRAM_KIT_LIBS)" TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
@@ -122,6 +125,7 @@ floorplan: synth kit
 floorplan-stage: $(FLOORPLAN_STAMP)
 
 $(FLOORPLAN_STAMP):
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix -*,floorplan place cts route final))
 	rm -rf $(ORFS_HOME) && mkdir -p $(RESULTS) $(FLOORPLAN_OUT) $(STAMPS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	echo 'source $(CURDIR)/constraints/flow.sdc' > $(RESULTS)/1_2_yosys.sdc
@@ -136,6 +140,7 @@ place: floorplan
 place-stage: $(PLACE_STAMP)
 
 $(PLACE_STAMP):
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix -*,place cts route final))
 	rm -f $(RESULTS)/3_* && mkdir -p $(PLACE_OUT)
 	$(ORFS) do-place
 	cp $(REPORTS)/scan_chains.txt $(PLACE_OUT)/scan_chains.txt
@@ -152,6 +157,7 @@ cts: place
 cts-stage: $(CTS_STAMP)
 
 $(CTS_STAMP):
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix -*,cts route final))
 	rm -f $(RESULTS)/4_* && rm -rf $(CTS_OUT) && mkdir -p $(CTS_OUT)
 	$(ORFS) do-cts
 	$(call report_stage,$(RESULTS)/4_cts.odb,placement,$(CTS_OUT))
@@ -165,6 +171,7 @@ route: cts
 route-stage: $(ROUTE_STAMP)
 
 $(ROUTE_STAMP):
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix -*,route final))
 	rm -f $(RESULTS)/5_* && rm -rf $(ROUTE_OUT) && mkdir -p $(ROUTE_OUT)
 	$(ORFS) do-route
 	tclsh flow/report_route.tcl $(LOGS) $(REPORTS) $(ROUTE_OUT)/summary_route.txt
@@ -183,13 +190,17 @@ final: route
 
 final-stage: $(FINAL_STAMP)
 
+# The map is replaced only when its content changes, so that an edit elsewhere
+# in this Makefile leaves the final stage alone.
 $(LAYER_MAP): $(PLATFORM_DIR)/sky130hd.lyt Makefile
 	mkdir -p $(dir $@)
 	sed -e "s|<layer-map>layer_map('areaid.analog|<layer-map>layer_map($(FILL_LAYERS);'areaid.analog|" \
-	    -e "s|<produce-placement-blockages>true|<produce-placement-blockages>false|" $< > $@
-	grep -q "met1.FILL : 36/28" $@ && grep -q "<produce-placement-blockages>false" $@
+	    -e "s|<produce-placement-blockages>true|<produce-placement-blockages>false|" $< > $@.new
+	grep -q "met1.FILL : 36/28" $@.new && grep -q "<produce-placement-blockages>false" $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FINAL_STAMP): $(LAYER_MAP)
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix -*,final))
 	rm -f $(RESULTS)/6_* && rm -rf $(FINAL_OUT) && mkdir -p $(FINAL_OUT)
 	$(ORFS) do-final
 	$(ORFS) KLAYOUT_TECH_FILE=$(CURDIR)/$(LAYER_MAP) do-gds
@@ -212,6 +223,16 @@ clock-report: final
 	  || { tail -5 $(CLOCK_OUT)/$${mode}_$$corner.log; exit 1; }; \
 	  cat $(CLOCK_OUT)/$${mode}_$$corner.txt; \
 	done; done
+
+# ring port routes, ring tree and handshake slack on the final layout, at ss
+RING_ODB ?= $(RESULTS)/6_final.odb
+RING_SPEF ?= $(FINAL_OUT)/timing_func_ss_100C_1v60.spef
+ring-report: final
+	mkdir -p $(BUILD)/ring_report
+	ODB=$(RING_ODB) SPEF=$(RING_SPEF) SDC=constraints/func.sdc REPORT=$(BUILD)/ring_report/ring_func_ss_100C_1v60.txt \
+	LIBS="$(SLOW_LIB) $(SRAM_COPY_LIBS)" $(call run_pnr,scripts/ring_report.tcl) > $(BUILD)/ring_report/ring.log 2>&1 \
+	  || { tail -5 $(BUILD)/ring_report/ring.log; exit 1; }
+	cat $(BUILD)/ring_report/ring_func_ss_100C_1v60.txt
 
 # equivalence of the placed netlist with the RTL, scan held off
 EQ_DIR := $(BUILD)/equivalence
@@ -241,21 +262,27 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_OUT)/$(DESIGN).def --out $(BUILD)/ci/early
 
 # the project's own checks: floorplan and scan on the placed design, the rest on
-# the final one
+# the final one, with the ring domain's report
+# Every check runs even when another fails, and any failure fails the target.
 SIGNOFF_CORES ?= 12
-own-checks: final floorplan-check clock-report
-	$(MAKE) --no-print-directory CHECK_NETLIST=$(FINAL_OUT)/$(DESIGN).v CHECK_DEF=$(FINAL_OUT)/$(DESIGN).def \
-	  scan-shift xcheck utilization banned-cells
-	$(MAKE) --no-print-directory eco-kit eco-kit-check
+own-checks: final floorplan-check clock-report ring-report
+	status=0; \
+	$(MAKE) --no-print-directory -k CHECK_NETLIST=$(FINAL_OUT)/$(DESIGN).v CHECK_DEF=$(FINAL_OUT)/$(DESIGN).def \
+	  scan-shift xcheck utilization banned-cells open-outputs || status=1; \
+	$(MAKE) --no-print-directory eco-kit eco-kit-check || status=1; \
+	exit $$status
 
 # every level from the sources to GDS, the ECO included, the whole sign-off of
-# both and the own checks; all run even when one fails, and any failure fails
-# the target
+# both and the own checks of both; all run even when one fails, and any failure
+# fails the target
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory final-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)_eco || status=1; \
 	exit $$status
 
@@ -280,30 +307,56 @@ routed-picture: final
 clean:
 	rm -rf $(BUILD)/*
 
-# views for the integration: GDS, netlist, abstract, constraints, and at each
-# corner a timing model with its extraction
+# views for the integration: GDS, netlist, abstract, the constraints of both
+# modes, and at each corner a timing model a mode with its extraction
 # The target takes the frozen files as they stand. Through final it would
 # rebuild the layout whenever this Makefile is newer than the layer map.
+# The functional views keep the names the integration has taken before, and
+# the shift views add _shift to them.
 HANDOFF_OUT := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_MODES := func shift
+HANDOFF_CONSTRAINT_TOLERANCE ?= 0.001
+HANDOFF_DELAY_TOLERANCE ?= 0.010
+handoff_name = $(1)$(if $(filter func,$(2)),,_$(2))
+handoff_files = $(1).gds $(1).v $(1).lef \
+                $(foreach view,$(HANDOFF_CORNERS),$(1)_$(firstword $(subst :, ,$(view))).spef) \
+                $(foreach mode,$(HANDOFF_MODES),$(call handoff_name,$(1),$(mode)).sdc \
+                  $(foreach view,$(HANDOFF_CORNERS),$(call handoff_name,$(1),$(mode))_$(firstword $(subst :, ,$(view))).lib))
 define handoff_views
 rm -rf $(HANDOFF_OUT)/$(2) $(HANDOFF_OUT)/work/$(2) && mkdir -p $(HANDOFF_OUT)/$(2) $(HANDOFF_OUT)/work/$(2)
 cp $(6).gds $(HANDOFF_OUT)/$(2)/$(2).gds
 cp $(6).v $(HANDOFF_OUT)/$(2)/$(2).v
-grep -v '^\s*set_driving_cell' constraints/func.sdc > $(HANDOFF_OUT)/work/$(2)/func.sdc
+for mode in $(HANDOFF_MODES); do grep -v '^\s*set_driving_cell' constraints/$$mode.sdc > $(HANDOFF_OUT)/work/$(2)/$$mode.sdc; done
+runs=; \
 for view in $(HANDOFF_CORNERS); do corner=$${view%:*}; \
   first=$$([ $$view = $(firstword $(HANDOFF_CORNERS)) ] && echo 1 || true); \
-  ODB=$(1) CORNER=$$corner LIBS="$(3)/sky130_fd_sc_hd__$$corner.lib $(SRAM_COPY_LIBS)" \
-  RULES=$(4).$${view#*:}.calibre PLATFORM_DIR=$(5) SDC=$(HANDOFF_OUT)/work/$(2)/func.sdc \
-  LIB_OUT=$(HANDOFF_OUT)/$(2)/$(2)_$$corner.lib SPEF_OUT=$(HANDOFF_OUT)/$(2)/$(2)_$$corner.spef \
-  LEF_OUT=$${first:+$(HANDOFF_OUT)/$(2)/$(2).lef} SDC_OUT=$${first:+$(HANDOFF_OUT)/$(2)/$(2).sdc} \
-  $(call run_pnr,flow/handoff.tcl) > $(HANDOFF_OUT)/work/$(2)/$$corner.log 2>&1 \
-  || { tail -20 $(HANDOFF_OUT)/work/$(2)/$$corner.log; exit 1; }; \
-  grep FLW $(HANDOFF_OUT)/work/$(2)/$$corner.log; \
-done
+  for mode in $(HANDOFF_MODES); do \
+    extract=$$([ $$mode = $(firstword $(HANDOFF_MODES)) ] && echo 1 || true); \
+    name=$(HANDOFF_OUT)/$(2)/$(2)$$([ $$mode = func ] || echo _$$mode); work=$(HANDOFF_OUT)/work/$(2)/$${mode}_$$corner; \
+    export ODB=$(1) LIBS="$(3)/sky130_fd_sc_hd__$$corner.lib $(SRAM_COPY_LIBS)" PLATFORM_DIR=$(5) \
+      SDC=$(HANDOFF_OUT)/work/$(2)/$$mode.sdc SPEF=$(HANDOFF_OUT)/$(2)/$(2)_$$corner.spef; \
+    CORNER=$$corner RULES=$${extract:+$(4).$${view#*:}.calibre} LIB_OUT=$${name}_$$corner.lib \
+      LEF_OUT=$${first:+$${extract:+$(HANDOFF_OUT)/$(2)/$(2).lef}} SDC_OUT=$${first:+$$name.sdc} \
+      $(call run_pnr,flow/handoff.tcl) > $$work.log 2>&1 || { tail -20 $$work.log; exit 1; }; \
+    grep FLW $$work.log; \
+    FLAT_OUT=$$work.flat.tsv $(call run_pnr,scripts/model_check.tcl) > $$work.flat.log 2>&1 \
+      || { tail -20 $$work.flat.log; exit 1; }; \
+    runs="$$runs --run $$mode $$corner $${name}_$$corner.lib $$work.flat.tsv $$name.sdc"; \
+  done; \
+done; \
+for view in $(call handoff_files,$(2)); do \
+  [ -s $(HANDOFF_OUT)/$(2)/$$view ] || { echo "$(HANDOFF_OUT)/$(2)/$$view is missing or empty"; exit 1; }; \
+done; \
+python3 scripts/model_check.py --name $(2) --cell $(DESIGN) $$runs --constraint-tolerance $(HANDOFF_CONSTRAINT_TOLERANCE) \
+  --delay-tolerance $(HANDOFF_DELAY_TOLERANCE) --report $(HANDOFF_OUT)/$(2)/model_check.rst \
+  --arcs $(HANDOFF_OUT)/work/$(2)/model_arcs.csv > $(HANDOFF_OUT)/work/$(2)/model_check.log 2>&1 \
+  || { cat $(HANDOFF_OUT)/work/$(2)/model_check.log; exit 1; }
+python3 scripts/abstract_check.py --lef $(HANDOFF_OUT)/$(2)/$(2).lef --gds $(HANDOFF_OUT)/$(2)/$(2).gds \
+  --layer-map $(7) --report $(HANDOFF_OUT)/$(2)/abstract_check.rst || { cat $(HANDOFF_OUT)/$(2)/abstract_check.rst; exit 1; }
 ls -l $(HANDOFF_OUT)/$(2)
 endef
 
 .PHONY: handoff
 handoff: $(RESULTS)/6_final.odb $(FINAL_OUT)/$(DESIGN).gds $(FINAL_OUT)/$(DESIGN).v
-	$(call handoff_views,$(RESULTS)/6_final.odb,$(DESIGN),$(KIT)/sky130_fd_sc_hd/lib,$(RC_RULES),$(PLATFORM_DIR),$(FINAL_OUT)/$(DESIGN))
+	$(call handoff_views,$(RESULTS)/6_final.odb,$(DESIGN),$(KIT)/sky130_fd_sc_hd/lib,$(RC_RULES),$(PLATFORM_DIR),$(FINAL_OUT)/$(DESIGN),$(LAYER_MAP))

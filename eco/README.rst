@@ -173,3 +173,49 @@ database before metal fill (``5_route.odb``):
 layout, and ``banned_cells.txt`` counts the banned cells of the new netlist,
 which must be none. Sign-off reads the result through
 ``signoff/praxidike_smg_eco.toml``.
+
+Own checks of the repair
+------------------------
+
+``make eco-own-checks`` runs the project's own checks on the repaired layout as it
+stands, without building it again. Every check runs even when another fails, and
+any failure fails the target. ``make signoff`` runs it after ``make eco``. The
+reports go to ``build/checks/eco``, apart from the frozen layout's in
+``build/checks``. The checks and scripts are described in the project's Layout
+checks manual.
+
+==========================  ============================================  ==========================================
+Check                       Inputs                                        Pass when
+==========================  ============================================  ==========================================
+``scan-shift``              ECO netlist, frozen stitch report             all eight chains trace and shift
+``xcheck-netlist``          ECO netlist                                   no unknown output after reset
+``utilization``             ECO DEF, installed LEF files                  within 3 points of 48%
+``banned-cells``            ECO netlist, patched slow Liberty             no banned cell
+``open-outputs``            ECO netlist, patched slow Liberty             no cell that drives nothing
+``eco-floorplan-check``     ECO DEF, synthesized netlist, flow settings   every floorplan and scan target
+``eco-clock-report``        ``eco.odb``, patched Liberty, rules and RC    every clock pin has an arrival
+``eco-targets``             frozen and ECO DEF, ``changes.txt``,          no banned instance, changed cells
+                            patched slow Liberty                          under 5%, no macro or pin moved
+==========================  ============================================  ==========================================
+
+The stitch report is the frozen one, since the repair does not stitch again. The
+RTL half of the X check is left out, because the ECO does not change the RTL.
+
+``eco-targets`` counts added, resized, removed and moved standard cells from the
+two DEFs and requires ``changes.txt`` to list the same cells, so that a stale
+report fails. On the current repair it finds 134 added and 67 resized cells,
+0.51% of 39,710 frozen cells, with no banned instance and the nine macros and 114
+pins where they were.
+
+Sign-off's ``frozen`` check gives the changed cells as figures, and the goal
+``eco_changed_cells_pct`` in ``signoff/praxidike_smg_eco.toml`` holds them under 5%
+of the frozen cells, taken as ``placed_cells`` less the added cells plus the removed
+ones. Sign-off counts a resized cell that legalization moved under both
+``cells_resized`` and ``cells_moved``, so the goal reads 0.55% where
+``changes.txt`` gives 0.51%. Sign-off gives no figure for banned cells or for moved
+macros and pins, so those targets stand in ``eco-targets`` alone.
+
+The routed netlists still hold the router's ``antload`` buffers, whose outputs are
+open, so ``open-outputs`` fails on both layouts until the flow stops adding them.
+The ECO adds ``antload1`` and ``antload2`` to the frozen ``antload8``,
+``antload19`` and ``antload54``.

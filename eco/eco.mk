@@ -78,7 +78,45 @@ eco-counts:
 	  > $(ECO_OUT)/reports/banned_cells.txt 2>&1 || { cat $(ECO_OUT)/reports/banned_cells.txt; exit 1; }
 	cat $(ECO_OUT)/reports/banned_cells.txt
 
-# views of the repaired layout for the integration, under the patched kit
+# own checks of the repaired layout, under the patched kit
+ECO_CHECKS_OUT := build/checks/eco
+ECO_SLOW_LIB := $(ECO_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_CHECK_FILES := CHECKS_OUT=$(ECO_CHECKS_OUT) CHECK_NETLIST=$(ECO_OUT)/final/$(ECO_NAME).v \
+                   CHECK_DEF=$(ECO_OUT)/final/$(ECO_NAME).def CHECK_LIBERTY=$(ECO_SLOW_LIB) BANNED_CEILING=0
+
+.PHONY: eco-own-checks eco-clock-report eco-floorplan-check eco-targets
+eco-floorplan-check eco-targets: CHECKS_OUT = $(ECO_CHECKS_OUT)
+
+# Make keeps going past a failed check, so that all of them run, and still fails.
+eco-own-checks:
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_FILES) scan-shift xcheck-netlist utilization banned-cells \
+	  open-outputs eco-floorplan-check eco-clock-report eco-targets
+
+eco-clock-report: $(ECO_OUT)/work/eco.odb
+	rm -rf $(ECO_CHECKS_OUT)/clock_report && mkdir -p $(ECO_CHECKS_OUT)/clock_report
+	for corner in $(TIMING_CORNERS); do for mode in func shift; do \
+	  rc=$$([ $$corner = ss_100C_1v60 ] && echo max || echo min); \
+	  ODB=$< MODE=$$mode SDC=constraints/$$mode.sdc CORNER=$$corner \
+	  LIBS="$(ECO_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_COPY_LIBS)" RULES=$(ECO_RULES).$$rc.calibre \
+	  PLATFORM_DIR=$(ECO_PLATFORM) REPORT=$(ECO_CHECKS_OUT)/clock_report/$${mode}_$$corner.txt \
+	  $(call run_pnr,scripts/clock_report.tcl) > $(ECO_CHECKS_OUT)/clock_report/$${mode}_$$corner.log 2>&1 \
+	  || { tail -5 $(ECO_CHECKS_OUT)/clock_report/$${mode}_$$corner.log; exit 1; }; \
+	  cat $(ECO_CHECKS_OUT)/clock_report/$${mode}_$$corner.txt; \
+	done; done
+
+eco-floorplan-check: $(ECO_OUT)/final/$(ECO_NAME).def
+	@$(call keep_report,python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
+	  --synth-area build/synth/reports/results.txt --netlist build/synth/$(DESIGN).v --top rtl/$(DESIGN).sv \
+	  --chains build/place/scan_chains.txt,floorplan.txt)
+
+# no banned cell, changed cells under 5% of the frozen ones, no macro or pin moved
+eco-targets: build/final/$(DESIGN).def $(ECO_OUT)/final/$(ECO_NAME).def $(ECO_OUT)/reports/changes.txt
+	@$(call keep_report,python3 scripts/eco_targets.py --frozen build/final/$(DESIGN).def \
+	  --eco $(ECO_OUT)/final/$(ECO_NAME).def --changes $(ECO_OUT)/reports/changes.txt --liberty $(ECO_SLOW_LIB) \
+	  --share 5,eco_targets.txt)
+
+# views of the repaired layout for the integration, under the patched kit, with
+# the layer map that streamed its GDS
 .PHONY: eco-handoff
 eco-handoff: $(ECO_OUT)/work/eco.odb $(ECO_OUT)/final/$(ECO_NAME).gds $(ECO_OUT)/final/$(ECO_NAME).v $(ECO_KIT)/summary.txt
-	$(call handoff_views,$(ECO_OUT)/work/eco.odb,$(ECO_NAME),$(ECO_LIB_DIR),$(ECO_RULES),$(ECO_PLATFORM),$(ECO_OUT)/final/$(ECO_NAME))
+	$(call handoff_views,$(ECO_OUT)/work/eco.odb,$(ECO_NAME),$(ECO_LIB_DIR),$(ECO_RULES),$(ECO_PLATFORM),$(ECO_OUT)/final/$(ECO_NAME),$(ECO_OUT)/work/klayout.lyt)

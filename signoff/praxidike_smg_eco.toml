@@ -79,6 +79,14 @@ reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell meet
 # 1.5 times the specification's estimate of 38,000 cells
 size_ratio = 0.75
 
+# Changed cells stay under 5% of the frozen standard cells, which are the
+# placed cells less those added, plus those removed. Sign-off counts a resized
+# cell that legalization moved under both resized and moved.
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100.0 * (cells_added + cells_resized + cells_removed + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 5
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
