@@ -1,5 +1,5 @@
-# One corner a session: with several loaded, the model of the fast corner
-# takes the slow corner's clock-to-output.
+# One corner and one mode a session: with several corners loaded, the model of
+# the fast corner takes the slow corner's clock-to-output.
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -8,17 +8,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# extraction
-extract_parasitics -ext_model_file $::env(RULES)
-write_spef $::env(SPEF_OUT)
-read_spef $::env(SPEF_OUT)
+# extraction, once a corner
+# The first mode's session extracts and writes the SPEF, and the other modes
+# read it back, so that every model of a corner stands on the same parasitics.
+if {$::env(RULES) ne ""} {
+    extract_parasitics -ext_model_file $::env(RULES)
+    write_spef $::env(SPEF)
+}
+read_spef $::env(SPEF)
 
 # timing model
 set top [[ord::get_db_block] getName]
 set library [file rootname [file tail $::env(LIB_OUT)]]
 write_timing_model -library_name $library -cell_name $top $::env(LIB_OUT)
 
-# abstract and constraints, once for all corners
+# abstract once, constraints once a mode
 if {$::env(LEF_OUT) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
 }
