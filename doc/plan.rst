@@ -535,7 +535,7 @@ west                input stage at the channel pins, and ``u_chest`` turned by 9
                     degrees clockwise (R270) so that its write port faces the input stage
                     and its read port faces the convolver
 center-west         convolver and code registers, with the ring node and register
-                    crossing below them at the south edge beside ``slot_strobe``
+                    crossing among them (see Ring domain below)
 center              the six column banks in two rows of three with their read ports
                     facing the middle, lanes and stager in the strip between the rows,
                     write ports facing out with a routing channel to the die edge
@@ -562,6 +562,37 @@ supply stripes, which the met5 straps cross and connect to by vias. The turned e
 memory has horizontal stripes parallel to the met5 straps, so the grid script places a
 met5 strap on each of its stripes. Static IR drop must stay within 3% of the supply on
 each rail, with 4 mW taken for each macro accessed every cycle.
+
+Ring domain
+~~~~~~~~~~~
+
+The ring node, its reset synchronizer and its side of the register handshake (532
+cells, about 12,000 um2) are placed with the rest of the logic, west of the middle of
+the die, and not beside their pins on the south edge. The strip under the lower banks
+can hold them, but their handshake then has to climb to the register file through the
+60 um channels between the lower banks, which already carry the banks' write-port nets.
+The write data and address fan out from the ring side to every register of the file, so
+about 75 nets with their buffer trees cross. A fence for the ring domain was tried in
+five placements and seven global routes:
+
+=================================================== ====================================
+Fence and setting                                   Global route overflow, gcell edges
+=================================================== ====================================
+under the first lower bank and its east channel     3, in that channel's mouths
+the same, met2 adjustment 0.25 in place of 0.30     1, at the second bank's corner
+the same, met4 adjustment 0.05 in place of 0.10     1, the same edge
+the same, channel widened to 80 um                  1,156, at the band accumulator, as the
+                                                    lower banks moved east
+ending at the first bank's east edge                2, at both banks' corners
+under the middle lower bank                         539
+under the first bank, leaving 60 um below it        478
+=================================================== ====================================
+
+Without the fence the same netlist routes with no overflow, so the fence was dropped.
+The ring ports' routes then run up to about 2.2 mm to the ring node, which the 80 ns
+ring period and the ring port budgets absorb, and the ring tree reaches the node from
+its pin mid-way along the south edge. The figures of the ring domain in the final
+layout are in Runs.
 
 
 Sizes and margins
