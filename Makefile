@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/own_checks.mk
+include tools/equivalence.mk
 include eco/eco.mk
 
 export PDK_ROOT ?= /opt/pdk
