@@ -265,7 +265,7 @@ ci:
 # the project's own checks: floorplan and scan on the placed design, the rest on
 # the final one, with the ring domain's report
 # Every check runs even when another fails, and any failure fails the target.
-SIGNOFF_CORES ?= 12
+SIGNOFF_CORES ?= 6
 own-checks: final floorplan-check clock-report ring-report
 	status=0; \
 	$(MAKE) --no-print-directory -k CHECK_NETLIST=$(FINAL_OUT)/$(DESIGN).v CHECK_DEF=$(FINAL_OUT)/$(DESIGN).def \
@@ -276,15 +276,23 @@ own-checks: final floorplan-check clock-report ring-report
 # every level from the sources to GDS, the ECO included, the whole sign-off of
 # both and the own checks of both; all run even when one fails, and any failure
 # fails the target
+# The frozen version's sign-off runs beside the own checks and the ECO, which
+# don't touch its files. SIGNOFF_ARGS passes --release, for example.
+SIGNOFF_ARGS ?=
 signoff: final
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) \
+	  > $(BUILD)/signoff/$(DESIGN).log 2>&1 & frozen=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory final-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)_eco || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN)_eco \
+	  || status=1; \
+	wait $$frozen || status=1; \
+	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff/$(DESIGN).log; \
 	exit $$status
 
 # picture of the placed design
