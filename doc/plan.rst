@@ -573,7 +573,7 @@ can hold them, but their handshake then has to climb to the register file throug
 60 um channels between the lower banks, which already carry the banks' write-port nets.
 The write data and address fan out from the ring side to every register of the file, so
 about 75 nets with their buffer trees cross. A fence for the ring domain was tried in
-five placements and seven global routes:
+six placements and eight global routes:
 
 =================================================== ====================================
 Fence and setting                                   Global route overflow, gcell edges
@@ -586,6 +586,8 @@ the same, channel widened to 80 um                  1,156, at the band accumulat
 ending at the first bank's east edge                2, at both banks' corners
 under the middle lower bank                         539
 under the first bank, leaving 60 um below it        478
+under the lower band memory, with the ring pins     63, where the channel beside the
+moved to 66% to 95% of the south edge               band memory meets the lane strip
 =================================================== ====================================
 
 Without the fence the same netlist routes with no overflow, so the fence was dropped.
