@@ -129,7 +129,9 @@ global_route -start_incremental
 
 # The scan enable tree is dont_touch, so that repair builds no tree of its
 # own. Its nets that break a slew limit under the new wire capacitance are
-# freed for the repair of limits alone, then held again.
+# freed for the repair of limits alone, then held again. Slew is repaired with
+# 10% in hand: with 5%, two tree buffers fed by new nets came out of routing
+# at 0.505 ns.
 set freed {}
 set file [open $reports/eco_before_limits.txt]
 foreach line [split [read $file] "\n"] {
@@ -150,7 +152,7 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 utl::info ECO 4 "[llength $freed] dont_touch nets and cells freed for slew repair"
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 5
 foreach item $freed {
     lassign $item kind name
     set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]

@@ -33,24 +33,63 @@ rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.ca
 start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
-    "_4838_",
+    "_5031_",
+    "_5091_",
+    "_5334_",
+    "load_slew79222",
+    "load_slew79247",
+    "load_slew79292",
     "load_slew79307",
     "load_slew79650",
     "load_slew80858",
+    "load_slew81236",
     "load_slew81390",
+    "load_slew81391",
+    "load_slew81438",
+    "load_slew81653",
+    "load_slew81692",
+    "load_slew81726",
+    "load_slew81891",
+    "load_slew82046",
+    "load_slew82130",
     "load_slew82131",
+    "load_slew82200",
     "load_slew82241",
     "load_slew82848",
+    "load_slew83359",
+    "load_slew83377",
+    "load_slew83481",
+    "load_slew83588",
+    "load_slew84554",
+    "max_cap80454",
+    "u_conv._3375_",
+    "u_conv._3518_",
+    "u_conv._3887_",
+    "u_conv._4308_",
     "u_lane[1].u_mac._2209_",
+    "u_lane[1].u_mac._2255_",
     "u_lane[2].u_mac._2209_",
+    "u_lane[3].u_mac._2382_",
+    "u_lane[3].u_mac._2401_",
+    "u_lane[3].u_mac._2407_",
     "u_lane[3].u_mac._2965_",
     "u_lane[4].u_mac._2192_",
+    "u_lane[4].u_mac._2210_",
     "u_lane[4].u_mac._2592_",
+    "u_lane[5].u_mac._2782_",
     "u_lane[5].u_mac._2822_",
+    "u_regs._0573_",
+    "u_regs._0595_",
+    "u_regs._0629_",
+    "u_ring._0364_",
     "u_seq._0976_",
+    "u_seq._1037_",
+    "u_stager._1458_",
+    "u_stager._1518_",
+    "u_stager._1685_",
     "u_stager._2165_",
 ]
-reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by under 5 um while every unchanged cell was locked."
+reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
 
 [[mode]]
 name = "func"
