@@ -9,17 +9,25 @@ that the late kit update bans.
 
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Banned Area
-                                                           flow
+                                                             flow
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 001   751a1a7  placement 4, 30,310    +0.119  0     not run  n/a   not run    0      4.11 mm2 core, 50.2% utilized
 002   b757b13  placement 6, 36,232    +0.566  0     not run  n/a   not run    0      5.03 mm2 core, 50.1% utilized
 003   4f5035a  GDS       6, 39,710    +0.283  0     +0.048   0     0 router   0      5.03 mm2 core, 50.8% utilized
 004   4f5035a  sign-off  6, 39,710    +0.283  0     +0.048   0     0 markers  0      SIGNOFF PASS on the layout of 003
 005   667cf0a  ECO       6, 39,844    +0.194  0     +0.066   0     0 markers  0      SIGNOFF PASS, 0.51% changed
+006   e24b92f  glob. rt. 6, 36,551 to n/a     n/a   not run  1 to  not run    0      ring domain fence, eight
+                         38,751                              1,156                   attempts, dropped
+007   e24b92f  sign-off  6, 39,663    +0.283  0     +0.048   0     0 markers  0      SIGNOFF PASS, no open-output
+                                                                                     gate
+008   48e1bac  ECO       6, 40,055    +0.197  0     +0.065   0     0 markers  0      SIGNOFF PASS, 1.55% changed
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
-003-clock-tree-and-routing.rst, 004-first-full-signoff.rst, 005-eco-late-kit-update.rst. The timing of runs 003 and 004
+003-clock-tree-and-routing.rst, 004-first-full-signoff.rst, 005-eco-late-kit-update.rst,
+006-ring-domain-fence.rst, 007-antenna-cure-and-signoff.rst, 008-eco-on-run-007.rst. Runs
+003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
+routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
 passing run, written by the sign-off command's ``--record`` option, which the record
 check holds later runs to.
