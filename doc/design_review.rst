@@ -147,3 +147,78 @@ last six from the second review.
      - high
      - Division by 16, round to nearest even and saturation to -2048..2047.
      - bench run corners (full-scale estimates, both signs), reference model selftest
+
+
+Closure review
+--------------
+
+The signed-off design and its ECO were reviewed again against a hand-off that chip
+integration would accept. Each row is a finding with its fix or its reason for none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 24 18
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - Outline in the limits
+     - The outline joined the targets at RTL freeze but was not yet bounded by sign-off.
+     - medium
+     - The die area of the frozen floorplan, 5,128,600 um2 at most, is a goal of both
+       configurations.
+     - goals group of runs 007 and 008
+   * - Planned size
+     - The size was listed as a miss of the specification's estimate of 38,000 cells,
+       although six lanes is the largest count that the specification accepts.
+     - low
+     - The planned size is the design's own, given beside the estimate. The locked
+       cells entry is read as a ceiling, and the own row on it is gone.
+     - size group of run 007
+   * - ECO on the scan-enable nets
+     - Sign-off's equivalence holds scan_en and scan_mode at 0, so nothing showed the
+       119 slew buffers on the scan-enable nets intact.
+     - high
+     - The ECO netlist is proved equal to the frozen final netlist with the scan ports
+       free.
+     - ``make eco-equivalence``, run 008
+   * - Final netlist proof
+     - 791 compare points of the convolver's adder tree were left to random
+       simulation in sign-off's equivalence of the final netlist.
+     - medium
+     - The final netlist is proved equal to the placed netlist, which is proved equal
+       to the RTL.
+     - ``make final-equivalence`` and ``make equivalence``, run 007
+   * - Own checks of the ECO
+     - The own checks ran on the frozen version only, and the ECO's own targets were
+       figures in a record, not checks.
+     - medium
+     - ``make signoff`` runs every own check on both versions, and the ECO's targets
+       (no banned instance, under 5% changed, no macro or pin moved) fail it when
+       missed. The change share is a sign-off goal too.
+     - ``make eco-own-checks``, run 008
+   * - Gates with an open output
+     - The router's antenna cure added ``buf_1`` cells as gate load, with the output
+       open: ``antload8``, ``antload19`` and ``antload54`` in the frozen netlist, and
+       ``antload1`` and ``antload2`` as well in the ECO.
+     - medium
+     - The router cures antennas with metal bridges alone and the rest is repaired with
+       diodes alone, in the flow and the ECO. A check fails on any logic cell whose
+       outputs are all open.
+     - ``make open-outputs`` on both versions, runs 007 and 008
+   * - Ring domain away from its pins
+     - The ring node sits about 1 mm from its pins, so the ring ports' nets and the ring
+       tree cross half the block.
+     - low
+     - A fence at the south edge was tried in five placements and overflowed in every
+       global route, because the handshake shares the channels of the lower banks'
+       write ports. The reason is in the plan's section Ring domain.
+     - run 006, ``make ring-report``
+   * - Paths that set the margin
+     - No record named the paths that limit the clock or the hold margin.
+     - low
+     - The three worst setup paths in func at ss and the three worst hold paths in each
+       mode at ff are recorded with the clock tree's share of power.
+     - run 007
