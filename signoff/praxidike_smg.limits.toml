@@ -88,3 +88,7 @@ max = 7000
 [[goal]]
 figure = "die_area_um2"
 max = 5128600
+
+[[goal]]
+figure = "power_mw"
+max = 82.0
