@@ -82,7 +82,7 @@ report_stage = for mode in func shift; do for corner in $(TIMING_CORNERS); do \
 
 .PHONY: all synth floorplan place cts route final equivalence floorplan-check ci-flow ci picture routed-picture \
         own-checks signoff
-.PHONY: clock-report ring-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
+.PHONY: clock-report power-table ring-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
 
 all: place
 
@@ -224,6 +224,13 @@ clock-report: final
 	  || { tail -5 $(CLOCK_OUT)/$${mode}_$$corner.log; exit 1; }; \
 	  cat $(CLOCK_OUT)/$${mode}_$$corner.txt; \
 	done; done
+
+# power by group, SRAM port and unit from a sign-off run's power table and activity;
+# POWER_BEFORE names an earlier run's folder to compare with
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
+POWER_BEFORE ?=
+power-table:
+	python3 scripts/power_table.py $(POWER_RUN) $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
 
 # ring port routes, ring tree and handshake slack on the final layout, at ss
 RING_ODB ?= $(RESULTS)/6_final.odb
