@@ -3,6 +3,7 @@ module praxidike_band #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // lane partials
   input  logic [LANES-1:0]       part_valid,
@@ -273,9 +274,34 @@ module praxidike_band #(
     end
   end
 
+  // The A stage stays on the free clock, because issue_valid settles too late for a
+  // gate's enable. Later stages load only behind a valid operation.
+  logic b_clk;
+  logic r_clk;
+
+  praxidike_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  praxidike_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
   always_ff @(posedge clk) begin
     a_op <= issue;
+  end
+
+  always_ff @(posedge b_clk) begin
     b_op <= a_op;
+  end
+
+  always_ff @(posedge r_clk) begin
     r_op <= b_op;
   end
 
@@ -332,16 +358,60 @@ module praxidike_band #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // written words, each stage loaded only behind a valid one
+  // A bypass word is read only while its valid bit is set, so it may hold a stale value.
+  logic w_clk;
+  logic first_clk;
+  logic second_clk;
+  logic read_clk;
+
+  praxidike_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (r_valid),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  praxidike_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (w_valid),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  praxidike_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (first_valid),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  praxidike_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (r_valid & (r_op.op == OP_READCLEAR)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
     w_address <= r_op.address;
     w_real <= result_real;
     w_imag <= result_imag;
     w_seq <= r_op.seq[0];
+  end
+
+  always_ff @(posedge first_clk) begin
     first_address <= w_address;
     first_real <= w_real;
     first_imag <= w_imag;
+  end
+
+  always_ff @(posedge second_clk) begin
     second_real <= first_real;
     second_imag <= first_imag;
+  end
+
+  always_ff @(posedge read_clk) begin
     read_real <= old_real;
     read_imag <= old_imag;
     read_tag <= r_op.data_real[7:0];
@@ -367,7 +437,16 @@ module praxidike_band #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic x_clk;
+
+  praxidike_clock_gate u_x_gate (
+    .clk         (clk),
+    .enable      (w_valid & w_track),
+    .test_enable (scan_en),
+    .gated_clk   (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
     x_block <= w_address[8];
     x_seq <= w_seq;
     x_largest <= (w_signed_real > w_signed_imag) ? w_signed_real : w_signed_imag;

@@ -129,7 +129,16 @@ module praxidike_bfp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic round_clk;
+
+  praxidike_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
     round_tag <= read_tag;
     round_real <= shifted_real[32:17];
     round_imag <= shifted_imag[32:17];

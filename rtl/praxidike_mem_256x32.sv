@@ -38,25 +38,57 @@ module praxidike_mem_256x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read address stays on the free clock, because a read enable can settle late in
+  // the cycle (the band's issue choice), too late for a gate's enable.
+  logic port0_input_clk;
+
+  praxidike_clock_gate u_port0_input_gate (
+    .clk         (clk),
+    .enable      (port0_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port0_input_clk)
+  );
+
+  always_ff @(posedge port0_input_clk) begin
     port0_address_q <= port0_address;
     port0_write_data_q <= port0_write_data;
+  end
+
+  always_ff @(posedge clk) begin
     port1_address_q <= port1_address;
   end
+
+  // port clocks, only in the cycles that the macro samples a select
+  logic port0_clk;
+  logic port1_clk;
+
+  praxidike_clock_gate u_port0_clock_gate (
+    .clk         (clk),
+    .enable      (~port0_select_n),
+    .test_enable (scan_en),
+    .gated_clk   (port0_clk)
+  );
+
+  praxidike_clock_gate u_port1_clock_gate (
+    .clk         (clk),
+    .enable      (~port1_select_n),
+    .test_enable (scan_en),
+    .gated_clk   (port1_clk)
+  );
 
   // macro
   logic [31:0] macro_port0_data;
   logic [31:0] macro_port1_data;
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (port0_select_n),
     .web0   (port0_write_n),
     .wmask0 (4'hf),
     .addr0  (port0_address_q),
     .din0   (port0_write_data_q),
     .dout0  (macro_port0_data),
-    .clk1   (clk),
+    .clk1   (port1_clk),
     .csb1   (port1_select_n),
     .addr1  (port1_address_q),
     .dout1  (macro_port1_data)

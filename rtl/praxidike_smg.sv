@@ -446,6 +446,7 @@ module praxidike_smg #(
   ) u_band (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .part_valid           (part_valid),
     .part_real            (part_real),
     .part_imag            (part_imag),
