@@ -54,4 +54,53 @@ foreach inst [$block getInsts] {
     incr gates
 }
 utl::info FLW 753 "$gates clock gates moved to their registers"
+
+# A moved gate takes its scan enable from the nearest leaf of the scan enable
+# tree, which was built on the gates' places in the first global placement.
+# Left on its old leaf, a gate moved to an SRAM's pins stretched that leaf's
+# net over 700 um and its slew past 0.5 ns.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match scan_en_tree_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set inner 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match scan_en_tree_* [[$iterm getInst] getName]]} {
+            set inner 1
+        }
+    }
+    if {!$inner} {
+        lappend leaves [list $net {*}[center $inst]]
+    }
+}
+if {![llength $leaves]} {
+    utl::error FLW 754 "no leaf of the scan enable tree found"
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$inst findITerm GCLK] eq "NULL" || [$enable getNet] eq "NULL"} continue
+    lassign [center $inst] x y
+    set best ""
+    set distance 0
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $d < $distance} {
+            set best $net
+            set distance $d
+        }
+    }
+    set old [$enable getNet]
+    if {$best ne $old} {
+        $old setDoNotTouch 0
+        $best setDoNotTouch 0
+        $enable disconnect
+        $enable connect $best
+        $old setDoNotTouch 1
+        $best setDoNotTouch 1
+        incr moved
+    }
+}
+utl::info FLW 755 "$moved clock gates take their scan enable from a nearer leaf"
 detailed_placement
