@@ -103,11 +103,20 @@ module praxidike_band #(
   assign table_count = 5'(table_users) + 5'd1;
   assign table_pairs = 10'(table_count) * 10'(table_count + 5'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic table_clk;
+
+  praxidike_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_write),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_table[0] <= '0;
       carrier_table[1] <= '0;
-    end else if (table_write) begin
+    end else begin
       carrier_table[table_seq[0]].users <= table_users;
       carrier_table[table_seq[0]].carrier <= table_carrier;
       carrier_table[table_seq[0]].main_total <= table_pairs[8:1];
@@ -465,18 +474,24 @@ module praxidike_band #(
   for (genvar b = 0; b < 2; b++) begin : g_block
     logic hit;
     logic restart;
+    logic extreme_clk;
 
     assign hit = x_valid & (x_block == b);
     assign restart = block_taken[b] | clear_start;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    praxidike_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (restart | hit),
+      .test_enable (scan_en),
+      .gated_clk   (extreme_clk)
+    );
+
+    always_ff @(posedge extreme_clk or negedge rst_n) begin
       if (!rst_n) begin
         block_largest[b] <= 32'sh8000_0000;
         block_smallest[b] <= 32'sh7fff_ffff;
         block_count[b] <= '0;
         block_done[b] <= 1'b0;
-        block_ready[b] <= 1'b0;
-        block_exponent[b] <= '0;
       end else begin
         if (restart) begin
           block_largest[b] <= 32'sh8000_0000;
@@ -495,6 +510,14 @@ module praxidike_band #(
             block_done[b] <= 1'b1;
           end
         end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        block_ready[b] <= 1'b0;
+        block_exponent[b] <= '0;
+      end else begin
         block_ready[b] <= block_done[b] & ~restart;
         block_exponent[b] <= exponent_of(block_largest[b], block_smallest[b]);
       end

@@ -100,10 +100,6 @@ module praxidike_lane #(
       last_4 <= 1'b0;
       last_5 <= 1'b0;
       last_6 <= 1'b0;
-      meta_2 <= '0;
-      meta_3 <= '0;
-      meta_4 <= '0;
-      meta_5 <= '0;
       meta_6 <= '0;
     end else begin
       valid_2 <= control_valid & control_active;
@@ -120,13 +116,33 @@ module praxidike_lane #(
       last_4 <= last_3;
       last_5 <= last_4;
       last_6 <= last_5 & valid_5;
+      if (valid_5 && first_5) begin
+        meta_6 <= meta_5;
+      end
+    end
+  end
+
+  // slot data, shifted only while a valid sample is on its way
+  logic meta_clk;
+
+  praxidike_clock_gate u_meta_gate (
+    .clk         (clk),
+    .enable      ((control_valid & control_active) | valid_2 | valid_3 | valid_4),
+    .test_enable (scan_en),
+    .gated_clk   (meta_clk)
+  );
+
+  always_ff @(posedge meta_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_2 <= '0;
+      meta_3 <= '0;
+      meta_4 <= '0;
+      meta_5 <= '0;
+    end else begin
       meta_2 <= control_meta;
       meta_3 <= meta_2;
       meta_4 <= meta_3;
       meta_5 <= meta_4;
-      if (valid_5 && first_5) begin
-        meta_6 <= meta_5;
-      end
     end
   end
 
