@@ -59,7 +59,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The six lanes' output registers meet the band accumulator's muxes right of
 # the middle, where 0.62 and the placer's own routing aim of 1.0 left about
 # 370 overflowing gcell edges. The lower aim swells the cells there alone.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+# The placer may also spread registers over long late paths. On the RTL with the
+# SRAM port gates it did so at an early timing pass, moved 8,868 registers, and left
+# 30% more wire (2.71 against 2.08 m of HPWL), which global routing could not fit,
+# so registers stay where their wires put them.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8 -skip_register_spreading
 # repairs during global placement see wires that are still long; only the
 # resizer after placement changes the netlist
 export GPL_KEEP_OVERFLOW = 0

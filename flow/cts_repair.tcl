@@ -29,8 +29,11 @@ estimate_parasitics -placement
 
 # In shift both clocks come in phase from the tester, and every path between
 # the domains is timed for hold. The ring tree is far shallower than the core
-# tree, so clock buffers go in ahead of its root until its mean arrival at the
-# registers meets the core tree's, at the slow corner.
+# tree, so clock buffers go in ahead of its root until one more would take its
+# mean arrival at the registers past the core tree's, at the slow corner. The
+# ring side stays the earlier one because the least hold margin in shift was
+# the core's acknowledge into the ring's synchronizer (0.01 ns), with 0.12 ns
+# on the ring-to-core paths.
 proc mean_arrival {clock} {
     set sum 0.0
     set count 0
@@ -53,14 +56,15 @@ set core_arrival [mean_arrival core_clk]
 set ring_arrival [mean_arrival ring_clk]
 set start $ring_arrival
 set stages 0
+set step 0.0
 while {$stages < 40} {
+    if {$stages > 0 && $ring_arrival + $step > $core_arrival} break
     insert_buffer -net ring_clk -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
         -buffer_name ring_clk_delay -net_name ring_clk_delay
     estimate_parasitics -placement
     set step [expr {[mean_arrival ring_clk] - $ring_arrival}]
     set ring_arrival [mean_arrival ring_clk]
     incr stages
-    if {$ring_arrival + $step / 2 >= $core_arrival} break
 }
 utl::info FLW 764 [format "ring_clk delayed by %d buffers from %.3f to %.3f ns, core_clk at %.3f ns" \
     $stages $start $ring_arrival $core_arrival]
@@ -71,6 +75,13 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# The clock gates moved onto their registers before the tree was built, so an
+# enable net can now run hundreds of microns from a small driver (0.13 pF and a
+# 4 ns slew behind the estimate memory's write gate). Those nets are buffered
+# before the timing repair reads them.
+repair_design_helper
 estimate_parasitics -placement
 
 repair_timing_helper {*}[env_var_or_empty LAYOUT_REPAIR_ARGS]
