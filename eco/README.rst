@@ -170,9 +170,11 @@ database before metal fill (``5_route.odb``):
    with the frozen flow's layer map.
 
 ``build/eco/reports/changes.txt`` lists each changed cell against the frozen
-layout, and ``banned_cells.txt`` counts the banned cells of the new netlist,
-which must be none. Sign-off reads the result through
-``signoff/praxidike_smg_eco.toml``.
+layout, and marks with ``moved`` each resized cell that legalization moved.
+``banned_cells.txt`` counts the banned cells of the new netlist, which must be
+none. Sign-off reads the result through ``signoff/praxidike_smg_eco.toml``, whose
+``[frozen]`` table lists the moved resized cells as exceptions. ``make eco-except``
+writes that list from ``changes.txt`` after a new repair.
 
 Own checks of the repair
 ------------------------
@@ -196,6 +198,8 @@ Check                       Inputs                                        Pass w
 ``eco-clock-report``        ``eco.odb``, patched Liberty, rules and RC    every clock pin has an arrival
 ``eco-targets``             frozen and ECO DEF, ``changes.txt``,          no banned instance, changed cells
                             patched slow Liberty                          under 5%, no macro or pin moved
+``eco-except-check``        ``changes.txt``, the ECO configuration        the ``[frozen]`` exceptions are exactly
+                                                                          the moved resized cells
 ==========================  ============================================  ==========================================
 
 The stitch report is the frozen one, since the repair does not stitch again. The

@@ -84,13 +84,13 @@ ECO_SLOW_LIB := $(ECO_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_CHECK_FILES := CHECKS_OUT=$(ECO_CHECKS_OUT) CHECK_NETLIST=$(ECO_OUT)/final/$(ECO_NAME).v \
                    CHECK_DEF=$(ECO_OUT)/final/$(ECO_NAME).def CHECK_LIBERTY=$(ECO_SLOW_LIB) BANNED_CEILING=0
 
-.PHONY: eco-own-checks eco-clock-report eco-floorplan-check eco-targets
-eco-floorplan-check eco-targets: CHECKS_OUT = $(ECO_CHECKS_OUT)
+.PHONY: eco-own-checks eco-clock-report eco-floorplan-check eco-targets eco-except eco-except-check
+eco-floorplan-check eco-targets eco-except-check: CHECKS_OUT = $(ECO_CHECKS_OUT)
 
 # Make keeps going past a failed check, so that all of them run, and still fails.
 eco-own-checks:
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_FILES) scan-shift xcheck-netlist utilization banned-cells \
-	  open-outputs eco-floorplan-check eco-clock-report eco-targets
+	  open-outputs eco-floorplan-check eco-clock-report eco-targets eco-except-check
 
 eco-clock-report: $(ECO_OUT)/work/eco.odb
 	rm -rf $(ECO_CHECKS_OUT)/clock_report && mkdir -p $(ECO_CHECKS_OUT)/clock_report
@@ -114,6 +114,16 @@ eco-targets: build/final/$(DESIGN).def $(ECO_OUT)/final/$(ECO_NAME).def $(ECO_OU
 	@$(call keep_report,python3 scripts/eco_targets.py --frozen build/final/$(DESIGN).def \
 	  --eco $(ECO_OUT)/final/$(ECO_NAME).def --changes $(ECO_OUT)/reports/changes.txt --liberty $(ECO_SLOW_LIB) \
 	  --share 5,eco_targets.txt)
+
+# the resized cells that legalization moved, which the ECO configuration's [frozen]
+# table lists as exceptions: eco-except writes the list, eco-except-check holds the
+# configuration to it
+eco-except: $(ECO_OUT)/reports/changes.txt
+	python3 scripts/eco_except.py --changes $< --config signoff/$(ECO_NAME).toml
+
+eco-except-check: $(ECO_OUT)/reports/changes.txt
+	@$(call keep_report,python3 scripts/eco_except.py --changes $< --config signoff/$(ECO_NAME).toml \
+	  --check,eco_except.txt)
 
 # views of the repaired layout for the integration, under the patched kit, with
 # the layer map that streamed its GDS

@@ -241,11 +241,11 @@ global_connect
 # changes against the frozen layout, the router's diodes included
 set changed [lindex [compare_with_start $block $start] 0]
 set counts [dict create added 0 resized 0 removed 0 moved 0 rewired 0]
-set resized_moved 0
+set resized_moved {}
 dict for {name kind} $changed {
     dict incr counts $kind
     if {$kind eq "resized" && [[$block findInst $name] getLocation] ne [lindex [dict get $start $name] 1]} {
-        incr resized_moved
+        lappend resized_moved $name
     }
 }
 set cells 0
@@ -262,14 +262,14 @@ puts $file [format "frozen standard cells (taps and fillers aside): %d" $cells]
 dict for {kind count} $counts {
     puts $file [format "%-8s %d" $kind $count]
 }
-puts $file [format "resized cells that legalization moved: %d" $resized_moved]
+puts $file [format "resized cells that legalization moved: %d" [llength $resized_moved]]
 puts $file [format "changed share (added, resized, removed, moved): %.2f%%" [expr {100.0 * $cell_changes / $cells}]]
 puts $file [format "nets with wires destroyed: %d" $destroyed]
 puts $file [format "banned cells swapped: %d" $swaps]
 foreach name [lsort [dict keys $changed]] {
     set inst [$block findInst $name]
     set master [expr {$inst eq "NULL" ? "-" : [[$inst getMaster] getName]}]
-    puts $file "[dict get $changed $name] $name $master"
+    puts $file "[dict get $changed $name] $name $master[expr {$name in $resized_moved ? { moved} : {}}]"
 }
 close $file
 

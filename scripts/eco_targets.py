@@ -118,7 +118,7 @@ def read_changes(path):
                     counts[key] = float(found[1]) if key == "share" else int(found[1])
                 break
         else:
-            found = re.fullmatch(r"(added|resized|removed|moved|rewired) (\S+) (\S+)", line.strip())
+            found = re.fullmatch(r"(added|resized|removed|moved|rewired) (\S+) (\S+)( moved)?", line.strip())
             if not found:
                 raise Unreadable(f"{path}:{number}: cannot read '{line}'")
             cells[found[1]].add(unescape(found[2]))
