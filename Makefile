@@ -82,7 +82,7 @@ report_stage = for mode in func shift; do for corner in $(TIMING_CORNERS); do \
 
 .PHONY: all synth floorplan place cts route final equivalence floorplan-check ci-flow ci picture routed-picture \
         own-checks signoff
-.PHONY: clock-report power-table ring-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
+.PHONY: clock-report sram-margins power-table ring-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
 
 all: place
 
@@ -102,11 +102,14 @@ synth:
 
 synth-stage: $(SYNTH_STAMP)
 
+# The list is rewritten only when it changes, and synthesis waits for it without
+# reading its date, so that a checkout which touches the sources reruns nothing.
 $(BUILD)/rtl.f: $(RTL_FILES)
 	mkdir -p $(BUILD)
-	printf '%s\n' $(RTL_FILES) > $@
+	printf '%s\n' $(RTL_FILES) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(SYNTH_STAMP): $(RTL_LIST)
+$(SYNTH_STAMP): | $(RTL_LIST)
 	rm -f $(addprefix $(STAMPS)/,$(addsuffix -*,synth floorplan place cts route final))
 	rm -rf $(SYNTH_OUT) && mkdir -p $(SYNTH_OUT) $(STAMPS)
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_OUT) THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) \
@@ -225,6 +228,19 @@ clock-report: final
 	  cat $(CLOCK_OUT)/$${mode}_$$corner.txt; \
 	done; done
 
+# worst setup and hold at the SRAM pins and the port clock gates' enables, from the
+# final database and the flow's extraction, in func mode at both corners
+SRAM_OUT := $(BUILD)/sram_margins
+sram-margins: final
+	rm -rf $(SRAM_OUT) && mkdir -p $(SRAM_OUT)
+	for corner in $(TIMING_CORNERS); do \
+	  ODB=$(RESULTS)/6_final.odb MODE=func SDC=constraints/func.sdc $(call corner_env,$$corner) \
+	  SPEF=$(FINAL_OUT)/timing_func_$$corner.spef REPORT=$(SRAM_OUT)/func_$$corner.txt \
+	  $(call run_pnr,scripts/sram_margins.tcl) > $(SRAM_OUT)/func_$$corner.log 2>&1 \
+	  || { tail -5 $(SRAM_OUT)/func_$$corner.log; exit 1; }; \
+	  cat $(SRAM_OUT)/func_$$corner.txt; \
+	done
+
 # power by group, SRAM port and unit from a sign-off run's power table and activity;
 # POWER_BEFORE names an earlier run's folder to compare with
 POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
@@ -273,7 +289,7 @@ ci:
 # the final one, with the ring domain's report
 # Every check runs even when another fails, and any failure fails the target.
 SIGNOFF_CORES ?= 6
-own-checks: final floorplan-check clock-report ring-report
+own-checks: final floorplan-check clock-report sram-margins ring-report
 	status=0; \
 	$(MAKE) --no-print-directory -k CHECK_NETLIST=$(FINAL_OUT)/$(DESIGN).v CHECK_DEF=$(FINAL_OUT)/$(DESIGN).def \
 	  scan-shift xcheck utilization banned-cells open-outputs || status=1; \

@@ -115,6 +115,22 @@ def registers(run):
     return table
 
 
+def register_group(run, pattern):
+    count, power, rate = 0, 0.0, 0.0
+    for name, cell, cell_power in run["instances"]:
+        if not SEQUENTIAL.search(cell) or not re.search(pattern, name):
+            continue
+        clock = run["activity"].get(f"{name}.CLK")
+        if clock is None:
+            fail(f"no clock activity for {name}")
+        count += 1
+        power += cell_power
+        rate += clock[0] / FREE_RATE
+    if not count:
+        fail(f"no flip-flop matches {pattern}")
+    return count, power, rate / count
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = " ".join("=" * width for width in widths)
@@ -128,13 +144,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="sign-off output folder")
     parser.add_argument("--before", help="an earlier sign-off output folder to compare with")
+    parser.add_argument("--group", action="append", default=[], metavar="NAME=REGEX",
+                        help="a register group to report, by a pattern on instance names")
     args = parser.parse_args()
 
     run = read_run(args.run)
     before = read_run(args.before) if args.before else None
 
     if before:
-        rows = [(name, f"{old:.2f}", f"{new:.2f}", f"{new - old:+.2f}")
+        rows = [(name, f"{old:.2f}", f"{new:.2f}", f"{round(new - old, 2) + 0.0:+.2f}")
                 for (name, old), (_, new) in zip(groups(before), groups(run))]
         print(table(["group", "before mW", "after mW", "change"], rows))
     else:
@@ -157,6 +175,17 @@ def main():
         total[2] += power
     rows.append(("all", total[0], total[1], "", f"{total[2]:.2f}"))
     print(table(["unit", "flip-flops", "clocked below 99%", "mean clocked", "mW"], rows))
+
+    if args.group:
+        rows = []
+        for entry in args.group:
+            name, _, pattern = entry.partition("=")
+            if not pattern:
+                fail(f"--group {entry} has no pattern")
+            count, power, rate = register_group(run, pattern)
+            rows.append((name, count, f"{rate:.1%}", f"{power:.3f}"))
+        print()
+        print(table(["group", "flip-flops", "mean clocked", "mW"], rows))
 
 
 if __name__ == "__main__":
