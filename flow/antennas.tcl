@@ -1,6 +1,7 @@
 # Diodes go in with a 30% margin on the ratios, since every later repair costs
-# another detailed route.
-repair_antennas -iterations 5 -ratio_margin 30
+# another detailed route. Diodes alone: a load gate cures a ratio with an input
+# but leaves its output open.
+repair_antennas -iterations 5 -ratio_margin 30 {*}$::env(ANTENNA_CURE_ARGS)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -85,5 +85,7 @@ repair_design_helper
 estimate_parasitics -placement
 
 repair_timing_helper {*}[env_var_or_empty LAYOUT_REPAIR_ARGS]
+source [file join [file dirname [info script]] sweep_open_outputs.tcl]
+sweep_open_outputs
 detailed_placement
 check_placement -verbose
