@@ -168,7 +168,7 @@ proc port_registers {pattern} {
                 if {$output != [$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
                 if {[sequential $inst]} {
-                    if {![[$inst getMaster] isBlock]} {
+                    if {![[$inst getMaster] isBlock] && [$inst findITerm GCLK] eq "NULL"} {
                         dict set registers [$inst getName] 1
                     }
                     continue
