@@ -9,8 +9,12 @@ PNR_EXE := $(shell command -v laypnr)
 run_pnr = $(PNR_EXE) -exit -no_splash -threads $(THREADS) $(1)
 
 # The tree builder spends skew on timing unless a limit bounds it. The trunk
-# alone gets the wider rule.
-export CTS_ARGS := -max_skew 0.25 -apply_ndr root_only
+# alone gets the wider rule. Only the clock buffers and inverters: with every
+# buffer and inverter of the library to pick from, the core tree took 12 to 16
+# levels, 4.10 to 4.24 ns and bufbuf_16 leaves; with these it takes 8 to 11
+# levels and 3.26 to 3.53 ns, and the workload's power falls from 74.96 to 73.45 mW.
+CLOCK_CELLS := $(addprefix sky130_fd_sc_hd__,clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkinv_2 clkinv_4 clkinv_8 clkinv_16)
+export CTS_ARGS := -max_skew 0.25 -apply_ndr root_only -buf_list "$(CLOCK_CELLS)"
 
 # Setup repair otherwise resizes and rebuffers the whole design before
 # routing, paths that meet included (9,600 buffers after the tree).
