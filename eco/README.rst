@@ -159,8 +159,9 @@ database before metal fill (``5_route.odb``):
    timed in func and shift (``build/eco/before``).
 #. The patched Liberty of the slow and fast corners is read with the banned
    cells as dont_use, and any banned cell is swapped for an allowed one.
-#. Slew and capacitance are repaired with a 5% margin, then setup with
-   0.05 ns and hold with 0.02 ns in hand, on incremental global routes.
+#. Slew is repaired with a 10% margin and capacitance with 15%, since rerouted
+   nets come out longer, then setup with 0.05 ns and hold with 0.02 ns in hand, on
+   incremental global routes.
    Frozen cells are neither moved nor removed, and no logic is rebuilt.
 #. Unchanged cells are locked while the new and resized ones are legalized.
 #. The wires of every net whose pins changed or moved are destroyed and

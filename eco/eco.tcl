@@ -152,7 +152,9 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 utl::info ECO 4 "[llength $freed] dont_touch nets and cells freed for slew repair"
-repair_design -slew_margin 10 -cap_margin 5
+# Rerouted nets come out longer: an SRAM output net of 25.3 fF before the repair
+# reached 28.85 fF against its 27.56 fF limit after it, so capacitance keeps 15% in hand.
+repair_design -slew_margin 10 -cap_margin 15
 foreach item $freed {
     lassign $item kind name
     set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]

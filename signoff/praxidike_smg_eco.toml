@@ -33,61 +33,70 @@ rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.ca
 start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
-    "_5031_",
-    "_5091_",
-    "_5334_",
-    "load_slew79222",
-    "load_slew79247",
-    "load_slew79292",
-    "load_slew79307",
-    "load_slew79650",
-    "load_slew80858",
-    "load_slew81236",
-    "load_slew81390",
-    "load_slew81391",
-    "load_slew81438",
-    "load_slew81653",
-    "load_slew81692",
-    "load_slew81726",
-    "load_slew81891",
-    "load_slew82046",
-    "load_slew82130",
-    "load_slew82131",
-    "load_slew82200",
-    "load_slew82241",
-    "load_slew82848",
-    "load_slew83359",
-    "load_slew83377",
-    "load_slew83481",
-    "load_slew83588",
-    "load_slew84554",
-    "max_cap80454",
-    "u_conv._3375_",
-    "u_conv._3518_",
-    "u_conv._3887_",
-    "u_conv._4308_",
-    "u_lane[1].u_mac._2209_",
-    "u_lane[1].u_mac._2255_",
-    "u_lane[2].u_mac._2209_",
-    "u_lane[3].u_mac._2382_",
-    "u_lane[3].u_mac._2401_",
-    "u_lane[3].u_mac._2407_",
-    "u_lane[3].u_mac._2965_",
-    "u_lane[4].u_mac._2192_",
-    "u_lane[4].u_mac._2210_",
-    "u_lane[4].u_mac._2592_",
-    "u_lane[5].u_mac._2782_",
-    "u_lane[5].u_mac._2822_",
-    "u_regs._0573_",
-    "u_regs._0595_",
-    "u_regs._0629_",
-    "u_ring._0364_",
-    "u_seq._0976_",
-    "u_seq._1037_",
-    "u_stager._1458_",
-    "u_stager._1518_",
-    "u_stager._1685_",
-    "u_stager._2165_",
+    "_4643_",
+    "_4653_",
+    "_4969_",
+    "_5096_",
+    "_5614_",
+    "load_slew74466",
+    "load_slew74605",
+    "load_slew74622",
+    "load_slew74633",
+    "load_slew74648",
+    "load_slew75009",
+    "load_slew75102",
+    "load_slew75140",
+    "load_slew75210",
+    "load_slew75633",
+    "load_slew75747",
+    "load_slew75750",
+    "load_slew75775",
+    "load_slew76663",
+    "load_slew76843",
+    "load_slew76900",
+    "load_slew76903",
+    "load_slew76940",
+    "load_slew77162",
+    "load_slew77164",
+    "load_slew77277",
+    "load_slew77352",
+    "load_slew77540",
+    "load_slew77932",
+    "load_slew78344",
+    "load_slew78400",
+    "load_slew78735",
+    "load_slew78973",
+    "load_slew78979",
+    "load_slew79103",
+    "load_slew79152",
+    "load_slew79186",
+    "load_slew79518",
+    "load_slew79925",
+    "load_slew80211",
+    "load_slew80413",
+    "load_slew80429",
+    "max_cap76428",
+    "rebuffer124",
+    "u_band._1964_",
+    "u_conv._3545_",
+    "u_conv._5086_",
+    "u_conv._5088_",
+    "u_conv.code_chan[13]$_DFF_P_",
+    "u_lane[1].u_mac._2133_",
+    "u_lane[1].u_mac._2754_",
+    "u_lane[1].u_mac._3129_",
+    "u_lane[2].u_mac._2086_",
+    "u_lane[3].u_mac._2662_",
+    "u_lane[4].u_mac._3043_",
+    "u_lane[4].u_mac._3735_",
+    "u_lane[5].u_mac._2332_",
+    "u_lane[5].u_mac._3105_",
+    "u_lane[5].u_mac._3217_",
+    "u_regs._0620_",
+    "u_regs._0645_",
+    "u_ring._0421_",
+    "u_stager._1535_",
+    "u_stager.g_buffer[0].g_sample[5].u_gate._02_",
 ]
 reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
 
