@@ -160,13 +160,17 @@ database before metal fill (``5_route.odb``):
 #. The patched Liberty of the slow and fast corners is read with the banned
    cells as dont_use, and any banned cell is swapped for an allowed one.
 #. Slew is repaired with a 10% margin and capacitance with 15%, since rerouted
-   nets come out longer, then setup with 0.05 ns and hold with 0.02 ns in hand, on
-   incremental global routes.
+   nets come out longer, and without the weakest buffer (``buf_1``), then setup
+   with 0.05 ns and hold with 0.02 ns in hand, on incremental global routes.
    Frozen cells are neither moved nor removed, and no logic is rebuilt.
 #. Unchanged cells are locked while the new and resized ones are legalized.
 #. The wires of every net whose pins changed or moved are destroyed and
-   routed again, then fillers, metal fill and the supply connections are
-   added as in the frozen flow.
+   routed again, with diodes where a new route breaks an antenna rule.
+#. The routed result is extracted at the slow corner. Where a net still breaks
+   a slew or capacitance limit, the design repair runs again on the extracted
+   parasitics, and what it changed is legalized and routed once more.
+#. Fillers, metal fill and the supply connections are added as in the frozen
+   flow.
 #. The result is timed again (``build/eco/reports``) and streamed to GDS
    with the frozen flow's layer map.
 

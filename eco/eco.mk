@@ -53,6 +53,7 @@ eco-stage: eco-before
 	START_ODB=$(RESULTS)/5_route.odb DESIGN=$(DESIGN) \
 	SLOW_LIBS="$(call eco_libs,ss_100C_1v60)" FAST_LIBS="$(call eco_libs,ff_n40C_1v95)" \
 	SLOW_SPEF=$(ECO_OUT)/before/timing_func_ss_100C_1v60.spef FAST_SPEF=$(ECO_OUT)/before/timing_func_ff_n40C_1v95.spef \
+	SLOW_RULES=$(ECO_RULES).max.calibre \
 	PLATFORM_DIR=$(ECO_PLATFORM) LAYOUT_SDC=constraints/flow.sdc \
 	DONT_USE_CELLS="$(BANNED_CELLS) $(KIT_DONT_USE)" BANNED_PATTERN='$(BANNED_PATTERN)' FILL_CELLS="$(ECO_FILL_CELLS)" \
 	SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

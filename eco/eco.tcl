@@ -152,9 +152,14 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 utl::info ECO 4 "[llength $freed] dont_touch nets and cells freed for slew repair"
-# Rerouted nets come out longer: an SRAM output net of 25.3 fF before the repair
-# reached 28.85 fF against its 27.56 fF limit after it, so capacitance keeps 15% in hand.
+# Rerouted nets come out longer than the repair estimates them: an SRAM output net
+# of 25.3 fF before the repair reached 28.85 fF against its 27.56 fF limit, so
+# capacitance keeps 15% in hand. The buf_1 then put on that net reached a 0.553 ns
+# slew over 113 um of new route, so this repair takes no buf_1. A slew margin of 20%
+# in its place changed 7.2% of the cells.
+set_dont_use sky130_fd_sc_hd__buf_1
 repair_design -slew_margin 10 -cap_margin 15
+unset_dont_use sky130_fd_sc_hd__buf_1
 foreach item $freed {
     lassign $item kind name
     set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
@@ -165,42 +170,6 @@ foreach item $freed {
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
 report_state repaired
-
-# Unchanged cells are locked while the new and resized ones are legalized,
-# then set back, so that only those can move.
-set changed [lindex [compare_with_start $block $start] 0]
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $changed $name] && [dict get $changed $name] in {added resized}} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-source $flow_dir/tie_padding.tcl
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose -report_file_name $reports/eco_placement.txt
-
-# wires of every net whose pins changed or moved
-lassign [compare_with_start $block $start] changed touched
-set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-utl::info ECO 5 "wires of $destroyed nets destroyed"
-
-set congestion $reports/eco_congestion.rpt
-file delete -force $congestion
-global_route -end_incremental -congestion_report_file $congestion
 
 # Diodes go in beside cells that are all locked, so that none of them moves.
 proc add_diodes {args} {
@@ -218,21 +187,94 @@ proc add_diodes {args} {
     }
 }
 
-# diodes only where the new routes break a rule, with the flow's margin
-if {[check_antennas -report_file $reports/eco_grt_antennas.txt]} {
-    add_diodes -ratio_margin 30
+# Cells changed since the reference are legalized while the others are locked,
+# and every net whose pins changed or moved is routed again. Diodes go in where
+# the new global routes break an antenna rule, with the flow's margin, and where
+# the router's metal bridges leave one.
+proc route_changes {reference round} {
+    global block reports flow_dir
+    set changed [lindex [compare_with_start $block $reference] 0]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $changed $name] && [dict get $changed $name] in {added resized}} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    source $flow_dir/tie_padding.tcl
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose -report_file_name $reports/eco_placement_$round.txt
+
+    lassign [compare_with_start $block $reference] changed touched
+    set destroyed 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    utl::info ECO 5 "round $round: wires of $destroyed nets destroyed"
+
+    set congestion $reports/eco_congestion_$round.rpt
+    file delete -force $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    if {[check_antennas -report_file $reports/eco_grt_antennas_$round.txt]} {
+        add_diodes -ratio_margin 30
+    }
+
+    set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$::env(ECO_ROUTE_ARGS)]
+    detailed_route {*}$route_args
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        add_diodes
+        detailed_route {*}$route_args
+        incr rounds
+    }
+    check_antennas -report_file $reports/eco_drt_antennas_$round.txt
+    return $destroyed
 }
 
-# What the router's metal bridges leave gets diodes, and a new route.
-set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$::env(ECO_ROUTE_ARGS)]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    add_diodes
-    detailed_route {*}$route_args
-    incr rounds
+proc snapshot {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        dict set state [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus] [connections $inst]]
+    }
+    return $state
 }
-check_antennas -report_file $reports/eco_drt_antennas.txt
+
+set destroyed [route_changes $start 1]
+
+# The estimates of rerouted nets ran up to a quarter under their extraction (an
+# SRAM address net at 0.592 ns of slew against the 0.45 ns that the repair aimed
+# at), so the routed result is extracted at the slow corner, and the nets that
+# still break a limit are repaired and routed once more.
+set routed [snapshot $block]
+set spef $results/eco_routed_slow.spef
+extract_parasitics -ext_model_file $::env(SLOW_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+report_state routed
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    global_route -start_incremental
+    set_dont_use sky130_fd_sc_hd__buf_1
+    repair_design -slew_margin 10 -cap_margin 15
+    unset_dont_use sky130_fd_sc_hd__buf_1
+    incr destroyed [route_changes $routed 2]
+    extract_parasitics -ext_model_file $::env(SLOW_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    report_state rerouted
+}
 
 # fillers, metal fill and supplies
 filler_placement $::env(FILL_CELLS)

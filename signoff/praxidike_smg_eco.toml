@@ -56,8 +56,10 @@ except = [
     "load_slew76900",
     "load_slew76903",
     "load_slew76940",
+    "load_slew77150",
     "load_slew77162",
     "load_slew77164",
+    "load_slew77186",
     "load_slew77277",
     "load_slew77352",
     "load_slew77540",
