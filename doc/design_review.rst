@@ -222,3 +222,65 @@ integration would accept. Each row is a finding with its fix or its reason for n
      - The three worst setup paths in func at ss and the three worst hold paths in each
        mode at ff are recorded with the clock tree's share of power.
      - run 007
+
+
+Power recovery review
+---------------------
+
+The clock gating of release 1.1 changes the clocking of every macro port, so the
+plan's section Power was reviewed in the same way as the first plan, by a reviewer who
+had only the requirements and the plan. Each row is a case worked through the plan,
+with the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 24 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - Bank port 0 address
+     - The plan gated the macros' port 0 address registers by the write enable. A
+       column bank's port 0 also serves the stager's reads, so after the last write the
+       stager would read one word 31 times.
+     - high (in the plan)
+     - The RTL loads a bank's port 0 address and data on any port 0 access, read or
+       write. The plan now says so.
+     - every bench run (the stager's broadcasts feed every band element), run 011
+   * - Band stage R draining
+     - With the enables read as "valid in stage A or B", stage R kept its last
+       operation valid after a burst and added the partial again on every cycle.
+     - high (in the plan)
+     - Every valid flag of the accumulator stays on the free clock with its reset, and
+       each stage's payload loads behind the flag of the stage before. The plan now
+       names each enable.
+     - bench runs workload, backpressure and pacing (bursts with gaps of one to three
+       cycles), run 011
+   * - Clock at the macro pins
+     - The plan said both that the gate's clock arrives early and that the tree
+       balances it, and gave no hold figure. If the gate and the pin buffer added to
+       the registers' arrival, the chip select, read address and stage A registers on
+       the free clock would lose about 0.15 ns of hold at ff.
+     - medium
+     - The tree balances the gates' outputs against the registers. The plan gives the
+       measured arrivals at the SRAM clock pins, the least hold margin at a macro pin
+       and the gates' enable slack.
+     - ``make clock-report``, ``make sram-margins``, run 011
+   * - Savings from occupancy
+     - The savings of the band groups used stage occupancy, while an enable of the
+       form "A or B" stays on a cycle longer.
+     - low
+     - Each enable is the single flag of the stage before, so its on-time is the
+       flag's measured share. The measured savings of run 011 stand beside the
+       estimates.
+     - ``make power-table``, run 011
+   * - Macro clock held low
+     - After an access the gate holds the macro's clock low with the select still
+       latched inside the macro.
+     - low
+     - None needed: the macro acts only at its clock edges, in its model and in its
+       timing views, so a clock held low starts no access. The next access brings a new
+       rising edge with a new select.
+     - gate-level workload runs of sign-off's gatesim on the final netlist, run 011

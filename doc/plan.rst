@@ -203,10 +203,13 @@ partial is written the output stage computes the two exponents and reads the ban
 through the same pipeline, clearing each word as it goes.
 
 Clock gates are placed on register groups that share one enable across 16 or more flops:
-the code register sets, the stager buffers, the convolver tap register and the idle
-lanes. Each is a ``praxidike_clock_gate`` wrapper (ports ``clk``, ``enable``,
-``test_enable``, ``gated_clk``) around ``sky130_fd_sc_hd__sdlclkp``. Every crossing between
-the clock domains goes through a ``praxidike_sync`` two-flop synchronizer (ports ``clk``,
+the code register sets, the stager buffers, the convolver tap register, the idle lanes
+and their slot data, the macros' write registers, the band accumulator's later stages,
+block registers and carrier table, and the rounding registers. Each macro port's clock
+also passes a gate, enabled in the cycles that the port is selected (see Power). Each
+gate is a ``praxidike_clock_gate`` wrapper (ports ``clk``, ``enable``, ``test_enable``,
+``gated_clk``) around ``sky130_fd_sc_hd__sdlclkp``. Every crossing between the clock
+domains goes through a ``praxidike_sync`` two-flop synchronizer (ports ``clk``,
 ``rst_n``, ``d``, ``q``) or is qualified by one of its outputs.
 
 
@@ -596,6 +599,169 @@ ring period and the ring port budgets absorb, and the ring tree reaches the node
 its pin mid-way along the south edge. The figures of the ring domain in the final
 layout are in Runs.
 
+
+Power
+-----
+
+The block's power is judged on the bench's workload run, at the typical corner with
+extracted parasitics, and must stay at or below 82 mW. Sign-off adds 4 mW for each of
+the nine macros whatever their activity, so 36 mW is fixed by the macro count. The rest
+follows the workload. The SRAM views charge the same energy for every edge at a port's
+clock pin, with or without a chip select (9.59 pJ at a 256x32 port, 13.81 pJ at a
+512x32 port), so a port clocked in every cycle draws 1.47 mW or 2.12 mW whatever its use.
+
+Release 1.0 clocked every port and most macro interface registers in every cycle. The
+tables below give the workload's figures of that release (run 007), written by
+``make power-table`` from sign-off's instance power table and activity. Access is the
+share of time that the port's chip select is active, and the saving is the port's power
+times the share of cycles in which it is not accessed.
+
+================== ==== ========== ================= ===========
+Macro              Port Accessed   Power (mW)        Saving if
+                                                     gated (mW)
+================== ==== ========== ================= ===========
+``u_chest``        0    0.7%       2.13              2.11
+``u_chest``        1    0.7%       2.13              2.11
+``u_band_i``       0    21.4%      2.13              1.68
+``u_band_i``       1    20.6%      2.13              1.69
+``u_band_q``       0    21.4%      2.13              1.68
+``u_band_q``       1    20.6%      2.13              1.69
+``u_colbank[0]``   0    8.7%       1.49              1.36
+``u_colbank[0]``   1    77.2%      1.49              0.34
+``u_colbank[1]``   0    8.7%       1.48              1.36
+``u_colbank[1]``   1    72.8%      1.48              0.40
+``u_colbank[2]``   0    8.7%       1.48              1.36
+``u_colbank[2]``   1    68.5%      1.48              0.47
+``u_colbank[3]``   0    8.7%       1.49              1.36
+``u_colbank[3]``   1    64.1%      1.49              0.53
+``u_colbank[4]``   0    5.8%       1.48              1.40
+``u_colbank[4]``   1    48.5%      1.48              0.76
+``u_colbank[5]``   0    5.8%       1.48              1.40
+``u_colbank[5]``   1    45.6%      1.48              0.81
+total                              30.62             22.51
+================== ==== ========== ================= ===========
+
+A register group's saving is its power times the share of cycles in which its enable
+is off. The share is the measured on-time of the flag that becomes the enable. Groups
+whose flip-flops already sat behind a gate (the lanes' datapath and holding entries,
+the convolver, the stager buffers, the code registers and the output queue) are not
+listed.
+
+=========================== ====== ============================ ====== ======== =========
+Group                       Flops  Enable                       Share  Power    Saving if
+                                                                       (mW)     gated (mW)
+=========================== ====== ============================ ====== ======== =========
+macro port 0 address and    363    port 0 enable (a bank's      0.7%   1.21     1.09
+data registers                     reads and writes, the other  to
+                                   macros' writes)              21.4%
+band stages B and R         154    valid in the stage before    21.4%  0.52     0.41
+band stage W                74     valid in stage R             21.4%  0.26     0.21
+band bypass words           137    valid in the word before     21.4%  0.46     0.36
+band readout words          72     read-clear valid in stage R  2.3%   0.25     0.24
+band block extremes stage   66     tracked valid in stage W     2.3%   0.23     0.22
+band block extremes and     148    hit or restart of the block  2.3%   0.51     0.50
+counts
+band carrier table          44     table write                  0.01%  0.16     0.16
+rounding registers          37     read valid                   2.3%   0.13     0.12
+lane slot data, stages 2    240    sample in stages 1 to 4      46% to 0.88     0.33
+to 5                                                            77%
+macro port 1 read addresses 75     read enable                  0.7%   0.26     not taken
+                                                                to 77%
+band stage A                77     issue valid                  21.4%  0.26     not taken
+sequencer                   279    many small enables                  1.02     not taken
+lane valid, first and last  144    none, shift every cycle             0.54     not taken
+=========================== ====== ============================ ====== ======== =========
+
+Every valid flag of the band accumulator and the lanes stays on the free clock with its
+reset, so a stage empties when the flag before it clears, and a gated word is read only
+while its own flag is set. A gated word keeps its last value while its flag is clear,
+and the bypass compares it with a read only under that flag, so the newest write still
+wins. A column bank's port 0 serves both the convolver's writes and the stager's reads,
+so its address register loads on either.
+
+All listed gates were taken except the last four rows. The band memories' read enable
+and the band's issue valid come from the issue choice, the longest control path of the
+block (0.28 ns of setup slack in run 007), and a gate's latch closes at its own clock
+pin, which lies higher in the tree than the registers, so these enables would miss the
+gate's setup. The estimate memory shares its wrapper with the band memories, and the
+banks' port 1 addresses (48 flip-flops) are read in 46% to 77% of the cycles, which
+leaves under 0.1 mW to save.
+The sequencer's registers change under a dozen different conditions, none shared by 16
+or more flip-flops. The valid, first and last flags must shift in every cycle. The
+macros' chip select and read capture flags are single registers clocked in every cycle.
+
+Each new gate is a ``praxidike_clock_gate`` with ``scan_en`` on its test enable, like
+the existing ones, so every gated flip-flop and every macro port is clocked in shift.
+The design has no idle clock stop between slots. Outside a slot's work the lanes, the
+convolver, the stager and the band stages are already held by their enables. What stays
+clocked in every cycle is the sequencer, the input stage, the band's stage A, the read
+addresses and the flags above, 1,039 flip-flops that drew 3.8 mW in run 011, most of
+which must watch for the next strobe, beat or transfer. A stop of the whole clock
+between slots would save a share of that alone.
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each macro port has its own gate between the core clock and the buffer at the port's
+clock pin. Its enable is the port's registered chip select, inverted, which is the same
+register that drives the macro's ``csb`` pin. The select is registered at the edge
+before the access, so the enable has the whole cycle less the register's
+clock-to-output and the gate's setup. The gate's clock arrives earlier than the
+register's, which the timing of the gate's enable includes. The chip selects stay, and
+the macro still samples them, so a port that is clocked behaves exactly as before. On
+the layout of run 011 the least setup slack at a port gate's enable is 9.21 ns at ss.
+
+The gate's latch holds the enable through the high phase of an enabled cycle, so the
+macro sees both edges of that cycle: it samples the address and select at the rising
+edge and drives its read data after the falling edge. The read capture register keeps
+its own gate, enabled by the read-pending flag one cycle later, and takes the data at
+the next rising edge as before, with at least 3.93 ns of setup slack at ss in run 011
+(3.78 ns in release 1.0). The macro acts only at its clock edges, so a clock held low
+after an access starts nothing, and its output holds the last read, which nothing
+samples then.
+
+The gate and the buffer at the pin lie between the tree and the macro's clock pin. The
+tree builder balanced the macro pin itself, their delay included, against the
+registers: in run 011 the SRAM clock pins' mean arrival is 0.05 ns after the
+registers' mean at ss and equal to it at ff. The port 0 address and data registers load
+behind a gate of their own, so both ends of those paths pass one gate. The chip selects,
+the read addresses and the band's stage A stay on the free clock, so their hold at the
+macro pins rests on that balance. The least hold margin at a macro pin is 0.093 ns at
+ff in run 011, into a bank's port 1 address (0.10 ns in release 1.0), and it rests on
+the macros' typical-only views.
+
+Clock tree
+~~~~~~~~~~
+
+The core tree is built by the tree builder with a skew limit of 0.25 ns and a
+non-default rule on its root nets, from the kit's clock buffers and clock inverters
+alone. The table gives the tree builder's own figures at the slow corner for the trees
+that were tried, and sign-off's workload power where the whole layout was built. The
+first two rows share the placement of the final RTL, the last two the placement of the
+RTL with the port gates alone, where the power is the timer's estimate at 10%
+activity on the data nets.
+
+=============================== ======= ======== ========== ========== ======= ==============
+Tree                            Cells   Leaf     Levels     Latency    Skew    Power
+                                        buffers             (ns)       (ps)
+=============================== ======= ======== ========== ========== ======= ==============
+every buffer and inverter of    1,178   686      12 to 16   4.10 to    141     74.96 mW
+the library, as in release 1.0                              4.24
+clock buffers and inverters     1,135   888      8 to 11    3.26 to    273     73.45 mW
+(kept)                                                      3.53
+plain buffers only              1,425   955      10 to 14   3.44 to    198     clock 2.2 mW
+                                                            3.63               above the first
+clusters of 32 within 100 um    1,723   1,341    11 to 15   4.54 to    449     clock as the
+                                                            4.98               first
+=============================== ======= ======== ========== ========== ======= ==============
+
+With the whole library the tree builder took high-drive buffers (``bufbuf_16``) for a
+hundred leaves and stacked levels to balance the gated branches, whose gates sit up to
+1.2 ns of tree ahead of the last registers. The clock cells give a tree four levels
+shallower and 0.7 ns faster, for 1.5 mW less, and spread the sinks wider, which the
+tree builder accepts against its limit after its own reserve for routing. Plain buffers
+alone were shallower too but drew more, and the wider clusters spread the sinks over
+449 ps.
 
 Sizes and margins
 -----------------
