@@ -24,12 +24,17 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 009   22c8cb4  release   6, 39,663    +0.283  0     +0.048   0     0 markers  0      SIGNOFF PASS both, --release,
                          and 40,055   and     and   and                              clean checkout
                                       +0.197  0     +0.065
+010   45b13cf  sign-off  6, 40,546    +0.233  0     +0.012   0     0 markers  0      SIGNOFF FAIL (scan enable slew),
+                                                                                     76.26 mW with the port gates
+011   2580710  sign-off  6, 40,145    +0.260  0     +0.030   0     0 markers  0      SIGNOFF PASS, 73.45 mW, 50.87%
+                                                                                     utilized
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
 003-clock-tree-and-routing.rst, 004-first-full-signoff.rst, 005-eco-late-kit-update.rst,
 006-ring-domain-fence.rst, 007-antenna-cure-and-signoff.rst, 008-eco-on-run-007.rst,
-009-release-1.0.rst. Runs
+009-release-1.0.rst, 010-sram-port-gates-first-layout.rst,
+011-power-recovery-signoff.rst. Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
