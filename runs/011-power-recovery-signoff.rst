@@ -147,9 +147,15 @@ wire                             2.40 m           2.44 m
 ================================ ================ ================
 
 The worst setup paths are the lane accumulators' adders, as before. The least hold
-margin is the core's acknowledge ``u_regs.xfer_ack`` into the ring's synchronizer in
-shift at ff: the flow repairs no hold between the two clocks, which are asynchronous in
-func, and only the ring tree's delay chain sets it.
+margin is a path between the clock domains in shift at ff, where the tester drives both
+clocks in phase: sign-off gives 0.030 ns from the ring's held write data
+``u_ring.xfer_wdata[27]`` into the code register ``u_regs.g_scram[0].value[27]``. The
+flow repairs no hold between the two clocks, which are asynchronous in func, so only
+the ring tree's delay chain sets these margins. In run 010 the chain ended after the
+core tree's mean and the core's acknowledge into the ring's synchronizer was the worst
+path (0.012 ns); the chain now ends before it, which turned the least margin to the
+ring-to-core paths. Timing shift as a second scene in the flow's hold repair would
+close both directions; it is not done.
 
 What failed on the way
 ----------------------
