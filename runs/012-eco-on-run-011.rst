@@ -55,6 +55,24 @@ resized and moved, 1.83%. No banned cell is left, no macro or pin moved, and the
 netlist is proved equal to the frozen final netlist with the scan ports free. The own
 checks of the ECO version passed (utilization 50.91%).
 
+Power by group on the workload run, against the ECO of release 1.0 (run 008), from
+``make power-table`` on both runs' sign-off folders::
+
+   =============== ========= ======== ======
+   group           before mW after mW change
+   =============== ========= ======== ======
+   macro constant  36.00     36.00    +0.00
+   SRAM clock pins 30.62     8.28     -22.34
+   flip-flops      13.80     10.41    -3.39
+   clock network   10.88     8.43     -2.45
+   logic           11.86     11.43    -0.43
+   total           103.16    74.56    -28.60
+   =============== ========= ======== ======
+
+The gates and registers are those of the frozen layout, 8,385 register clock pins and
+all 18 SRAM clock pins behind a gate, so the ECO draws 1.11 mW more than run 011 only
+through its added buffers and the higher wire capacitance.
+
 ================================ ================ ================
 Figure                           Run 008          Run 012
 ================================ ================ ================
