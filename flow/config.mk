@@ -14,6 +14,7 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 # flow has unset SDC_FILE.
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export SDC_FILE = $(LAYOUT_SDC)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 
 # SRAM views: run-time copies without the 0.04 ns pin slew limit and with
 # antenna gate areas on the inputs

@@ -29,11 +29,12 @@ estimate_parasitics -placement
 
 # In shift both clocks come in phase from the tester, and every path between
 # the domains is timed for hold. The ring tree is far shallower than the core
-# tree, so clock buffers go in ahead of its root until one more would take its
-# mean arrival at the registers past the core tree's, at the slow corner. The
-# ring side stays the earlier one because the least hold margin in shift was
-# the core's acknowledge into the ring's synchronizer (0.01 ns), with 0.12 ns
-# on the ring-to-core paths.
+# tree (0.6 ns at the fast corner), and padding each of the ring's held write
+# bits by that much would take hundreds of buffers, so clock buffers go in
+# ahead of its root until one more would take its mean arrival at the
+# registers past the core tree's, at the slow corner. The ring side stays the
+# earlier one, and the hold repair below, which times shift too, pads what
+# the chain leaves short on either side.
 proc mean_arrival {clock} {
     set sum 0.0
     set count 0
@@ -74,8 +75,8 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-source $::env(LAYOUT_SDC)
-estimate_parasitics -placement
+source [file join [file dirname [info script]] shift_mode.tcl]
+add_shift_mode -placement
 
 # The clock gates moved onto their registers before the tree was built, so an
 # enable net can now run hundreds of microns from a small driver (0.13 pF and a

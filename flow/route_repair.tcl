@@ -2,7 +2,8 @@
 # repair changes only the cells of failing paths. The stage's own repair sized
 # every cell for slack and area before detailed routing: with no setup
 # violation it still sized up 2,905 cells, a third of a point of utilization.
-estimate_parasitics -global_routing
+source [file join [file dirname [info script]] shift_mode.tcl]
+add_shift_mode -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
