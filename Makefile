@@ -82,7 +82,7 @@ report_stage = for mode in func shift; do for corner in $(TIMING_CORNERS); do \
 
 .PHONY: all synth floorplan place cts route final equivalence floorplan-check ci-flow ci picture routed-picture \
         own-checks signoff
-.PHONY: clock-report sram-margins power-table ring-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
+.PHONY: clock-report sram-margins hold-classes power-table ring-report kit clean synth-stage floorplan-stage place-stage cts-stage route-stage final-stage
 
 all: place
 
@@ -241,6 +241,20 @@ sram-margins: final
 	  cat $(SRAM_OUT)/func_$$corner.txt; \
 	done
 
+# least hold slack by class of path (within and between the clock domains, SRAM
+# pins, clock gate enables, scan, resets and ports), both modes and corners, from
+# the final database and the flow's extraction
+HOLD_OUT := $(BUILD)/hold_classes
+hold-classes: final
+	rm -rf $(HOLD_OUT) && mkdir -p $(HOLD_OUT)
+	for mode in func shift; do for corner in $(TIMING_CORNERS); do \
+	  ODB=$(RESULTS)/6_final.odb MODE=$$mode SDC=constraints/$$mode.sdc $(call corner_env,$$corner) \
+	  SPEF=$(FINAL_OUT)/timing_func_$$corner.spef REPORT=$(HOLD_OUT)/$${mode}_$$corner.txt \
+	  $(call run_pnr,scripts/hold_classes.tcl) > $(HOLD_OUT)/$${mode}_$$corner.log 2>&1 \
+	  || { tail -5 $(HOLD_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	  cat $(HOLD_OUT)/$${mode}_$$corner.txt; \
+	done; done
+
 # power by group, SRAM port and unit from a sign-off run's power table and activity;
 # POWER_BEFORE names an earlier run's folder to compare with
 POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
@@ -289,7 +303,7 @@ ci:
 # the final one, with the ring domain's report
 # Every check runs even when another fails, and any failure fails the target.
 SIGNOFF_CORES ?= 6
-own-checks: final floorplan-check clock-report sram-margins ring-report
+own-checks: final floorplan-check clock-report sram-margins hold-classes ring-report
 	status=0; \
 	$(MAKE) --no-print-directory -k CHECK_NETLIST=$(FINAL_OUT)/$(DESIGN).v CHECK_DEF=$(FINAL_OUT)/$(DESIGN).def \
 	  scan-shift xcheck utilization banned-cells open-outputs || status=1; \
