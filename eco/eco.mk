@@ -54,7 +54,7 @@ eco-stage: eco-before
 	SLOW_LIBS="$(call eco_libs,ss_100C_1v60)" FAST_LIBS="$(call eco_libs,ff_n40C_1v95)" \
 	SLOW_SPEF=$(ECO_OUT)/before/timing_func_ss_100C_1v60.spef FAST_SPEF=$(ECO_OUT)/before/timing_func_ff_n40C_1v95.spef \
 	SLOW_RULES=$(ECO_RULES).max.calibre \
-	PLATFORM_DIR=$(ECO_PLATFORM) LAYOUT_SDC=constraints/flow.sdc \
+	PLATFORM_DIR=$(ECO_PLATFORM) LAYOUT_SDC=constraints/flow.sdc SHIFT_SDC=constraints/shift.sdc \
 	DONT_USE_CELLS="$(BANNED_CELLS) $(KIT_DONT_USE)" BANNED_PATTERN='$(BANNED_PATTERN)' FILL_CELLS="$(ECO_FILL_CELLS)" \
 	SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	REPORT_DIR=$(ECO_OUT)/reports RESULT_DIR=$(ECO_OUT)/work \
@@ -85,13 +85,13 @@ ECO_SLOW_LIB := $(ECO_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_CHECK_FILES := CHECKS_OUT=$(ECO_CHECKS_OUT) CHECK_NETLIST=$(ECO_OUT)/final/$(ECO_NAME).v \
                    CHECK_DEF=$(ECO_OUT)/final/$(ECO_NAME).def CHECK_LIBERTY=$(ECO_SLOW_LIB) BANNED_CEILING=0
 
-.PHONY: eco-own-checks eco-clock-report eco-floorplan-check eco-targets eco-except eco-except-check
+.PHONY: eco-own-checks eco-clock-report eco-hold-classes eco-floorplan-check eco-targets eco-except eco-except-check
 eco-floorplan-check eco-targets eco-except-check: CHECKS_OUT = $(ECO_CHECKS_OUT)
 
 # Make keeps going past a failed check, so that all of them run, and still fails.
 eco-own-checks:
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_FILES) scan-shift xcheck-netlist utilization banned-cells \
-	  open-outputs eco-floorplan-check eco-clock-report eco-targets eco-except-check
+	  open-outputs eco-floorplan-check eco-clock-report eco-hold-classes eco-targets eco-except-check
 
 eco-clock-report: $(ECO_OUT)/work/eco.odb
 	rm -rf $(ECO_CHECKS_OUT)/clock_report && mkdir -p $(ECO_CHECKS_OUT)/clock_report
@@ -103,6 +103,17 @@ eco-clock-report: $(ECO_OUT)/work/eco.odb
 	  $(call run_pnr,scripts/clock_report.tcl) > $(ECO_CHECKS_OUT)/clock_report/$${mode}_$$corner.log 2>&1 \
 	  || { tail -5 $(ECO_CHECKS_OUT)/clock_report/$${mode}_$$corner.log; exit 1; }; \
 	  cat $(ECO_CHECKS_OUT)/clock_report/$${mode}_$$corner.txt; \
+	done; done
+
+eco-hold-classes: $(ECO_OUT)/work/eco.odb
+	rm -rf $(ECO_CHECKS_OUT)/hold_classes && mkdir -p $(ECO_CHECKS_OUT)/hold_classes
+	for mode in func shift; do for corner in $(TIMING_CORNERS); do \
+	  ODB=$< MODE=$$mode SDC=constraints/$$mode.sdc CORNER=$$corner \
+	  LIBS="$(ECO_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_COPY_LIBS)" \
+	  SPEF=$(ECO_OUT)/reports/timing_func_$$corner.spef REPORT=$(ECO_CHECKS_OUT)/hold_classes/$${mode}_$$corner.txt \
+	  $(call run_pnr,scripts/hold_classes.tcl) > $(ECO_CHECKS_OUT)/hold_classes/$${mode}_$$corner.log 2>&1 \
+	  || { tail -5 $(ECO_CHECKS_OUT)/hold_classes/$${mode}_$$corner.log; exit 1; }; \
+	  cat $(ECO_CHECKS_OUT)/hold_classes/$${mode}_$$corner.txt; \
 	done; done
 
 eco-floorplan-check: $(ECO_OUT)/final/$(ECO_NAME).def

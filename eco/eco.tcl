@@ -100,17 +100,31 @@ foreach inst [$block getInsts] {
 utl::info ECO 3 "$swaps banned cells swapped"
 
 # timing on the frozen wires, extracted with the patched rules
+# Scan shift is a second mode, as in the flow's repairs, so that hold between
+# the clock domains, which the tester drives in phase, is repaired too. Each
+# scene takes its corner's extraction, and the shift constraints are read
+# after it, since their port delays count from the mean clock arrival.
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(LAYOUT_SDC)
-read_spef -corner slow $::env(SLOW_SPEF)
-read_spef -corner fast $::env(FAST_SPEF)
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+foreach scene {slow shift_slow} {
+    read_spef -corner $scene $::env(SLOW_SPEF)
+}
+foreach scene {fast shift_fast} {
+    read_spef -corner $scene $::env(FAST_SPEF)
+}
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_scene slow
 
 proc report_state {label} {
     set lines {}
-    foreach corner {slow fast} {
-        lappend lines [format "%-7s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" $label $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    foreach scene {slow fast shift_slow shift_fast} {
+        lappend lines [format "%-7s %-10s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" $label $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
     lappend lines [format "%-7s slew violations %d, capacitance violations %d, fanout violations %d" $label \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
@@ -262,7 +276,9 @@ set routed [snapshot $block]
 set spef $results/eco_routed_slow.spef
 extract_parasitics -ext_model_file $::env(SLOW_RULES)
 write_spef $spef
-read_spef -corner slow $spef
+foreach scene {slow shift_slow} {
+    read_spef -corner $scene $spef
+}
 report_state routed
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     global_route -start_incremental
@@ -272,7 +288,9 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     incr destroyed [route_changes $routed 2]
     extract_parasitics -ext_model_file $::env(SLOW_RULES)
     write_spef $spef
-    read_spef -corner slow $spef
+    foreach scene {slow shift_slow} {
+        read_spef -corner $scene $spef
+    }
     report_state rerouted
 }
 
