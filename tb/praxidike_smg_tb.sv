@@ -240,16 +240,24 @@ module praxidike_smg_tb;
       fail($sformatf("STATUS %02h lacks bits %02h", value[5:0], bits));
   endtask
 
+  task automatic expect_status_exact(logic [5:0] bits);
+    logic [31:0] value;
+    ring_read_value(REG_STATUS, value);
+    $display("status: %02h", value[5:0]);
+    if (value[5:0] != bits)
+      fail($sformatf("STATUS %02h, expected exactly %02h", value[5:0], bits));
+  endtask
+
   task automatic clear_status();
     ring_write(REG_STATUS, 32'h0000_003F);
     wait_ring(12);
   endtask
 
-  task automatic strobe(int mode = S_ANY, bit flush = 0, bit expect_skip = 0);
+  task automatic strobe(int mode = S_ANY, bit flush = 0, bit expect_skip = 0, int offset = 0);
     int target;
     int deadline;
     target = bench.strobes_issued + bench.strobe_pending + 1;
-    bench.request_strobe(mode, flush, expect_skip);
+    bench.request_strobe(mode, flush, expect_skip, offset);
     deadline = core_edge + 60000;
     while (bench.strobes_issued < target) begin
       @(posedge core_clk);
@@ -1253,6 +1261,73 @@ module praxidike_smg_tb;
     wait_band_idle();
   endtask
 
+  // A slot ends on carrier 1 with its 16th beat one cycle before, in or one cycle after the strobe
+  // cycle, and the next slot starts on the same carrier and antenna.
+  task automatic test_strobe_edge();
+    smg_estimates taps [2];
+    int offsets [3];
+    int count;
+    watchdog_cycles = 40000;
+    count = ANTENNAS;
+    offsets = '{0, -1, 1};
+    clean_slot(1, 1);
+    clear_status();
+
+    for (int n = 0; n < 3; n++) begin
+      int antenna;
+      int window;
+      antenna = $urandom_range(count - 1);
+
+      // the slot that meets the strobe
+      taps[0] = random_estimates();
+      taps[1] = random_estimates();
+      bench.queue_barrier();
+      for (int a = 0; a < count; a++)
+        bench.queue_block(0, a, taps[0], 0, TAPS, TAPS, 0);
+      for (int a = 0; a < count; a++)
+        if (a != antenna)
+          bench.queue_block(1, a, taps[1], 0, TAPS, TAPS, 0);
+      bench.queue_block(1, antenna, taps[1], 0, TAPS, TAPS, 0);
+      strobe();
+      window = bench.window_now;
+
+      // the next slot
+      taps[0] = random_estimates();
+      taps[1] = random_estimates();
+      bench.queue_barrier();
+      bench.queue_block(1, antenna, taps[1], 0, TAPS, TAPS, 0);
+      for (int a = 0; a < count; a++)
+        bench.queue_block(0, a, taps[0], 0, TAPS, TAPS, 0);
+      for (int a = 0; a < count; a++)
+        if (a != antenna)
+          bench.queue_block(1, a, taps[1], 0, TAPS, TAPS, 0);
+      strobe(S_SLOT_END, 0, 0, offsets[n]);
+      wait_core(2);
+      $display("strobe edge: 16th beat of carrier 1 antenna %0d in cycle %0d, strobe cycle %0d",
+               antenna, bench.block_end_cycle, bench.last_strobe_cycle);
+      if (bench.block_end_cycle - bench.last_strobe_cycle != offsets[n])
+        fail($sformatf("testbench: 16th beat %0d cycles after the strobe cycle, meant %0d",
+                       bench.block_end_cycle - bench.last_strobe_cycle, offsets[n]));
+      wait_chan_idle();
+      wait_band_idle();
+
+      // in or before the strobe cycle the block completes its slot, after it the block is late
+      if (offsets[n] <= 0) begin
+        if (bench.win_state[window][1] != C_EMITTED)
+          fail($sformatf("strobe edge: carrier 1 of slot window %0d not delivered", window));
+        expect_status_exact(6'b100000);
+      end else begin
+        if (bench.win_state[window][1] != C_ABANDONED)
+          fail($sformatf("strobe edge: carrier 1 of slot window %0d not abandoned", window));
+        expect_status_exact(6'b101001);
+      end
+      if (bench.win_state[window][0] != C_EMITTED || bench.win_state[window + 1][0] != C_EMITTED ||
+          bench.win_state[window + 1][1] != C_EMITTED)
+        fail($sformatf("strobe edge: slot windows %0d and %0d not delivered", window, window + 1));
+      clear_status();
+    end
+  endtask
+
   // run
   initial begin
     bit print_tail;
@@ -1313,6 +1388,7 @@ module praxidike_smg_tb;
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "corners": begin test_corners(); print_tail = 1; end
+      "strobe_edge": test_strobe_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -55,6 +55,7 @@ package praxidike_smg_tb_pkg;
   localparam int S_HELD = 2;
   localparam int S_MIDBLOCK = 3;
   localparam int S_PRESENTED = 4;
+  localparam int S_SLOT_END = 5;
 
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
@@ -573,6 +574,7 @@ package praxidike_smg_tb_pkg;
     int parse_count;
     bit parse_discard;
     int parse_window;
+    int block_end_cycle;
     logic [3:0] parse_user;
     logic [23:0] parse_words [TAPS];
     int present_cycle;
@@ -633,6 +635,7 @@ package praxidike_smg_tb_pkg;
     int strobe_pending;
     int strobes_issued;
     int strobe_mode;
+    int strobe_offset;
     bit strobe_flush;
     logic strobe_out;
 
@@ -682,6 +685,7 @@ package praxidike_smg_tb_pkg;
       parse_count = 0;
       parse_discard = 0;
       parse_window = 0;
+      block_end_cycle = -1;
       parse_user = '0;
       present_cycle = -1;
       present_window = 0;
@@ -730,6 +734,7 @@ package praxidike_smg_tb_pkg;
       strobe_pending = 0;
       strobes_issued = 0;
       strobe_mode = S_ANY;
+      strobe_offset = 0;
       strobe_flush = 0;
       strobe_out = 1'b0;
       ring_driven = '0;
@@ -900,9 +905,10 @@ package praxidike_smg_tb_pkg;
         block_malformed();
         parse_count = 0;
       end else if (parse_count == TAPS) begin
-        if (beat.last)
+        if (beat.last) begin
+          block_end_cycle = now;
           block_complete();
-        else begin
+        end else begin
           block_malformed();
           parse_discard = 1;
         end
@@ -1220,6 +1226,26 @@ package praxidike_smg_tb_pkg;
         chan_queue.delete(index);
     endfunction
 
+    // The 16th beat of the last block before the next barrier is transferred offset cycles after
+    // the strobe cycle. The beats of a block follow back to back, because chan_tready is 1 inside it.
+    function bit slot_end_meets(int offset);
+      int ahead;
+      if (offset < 0)
+        return now - block_end_cycle == -offset && !chan_holding && !chan_fetched &&
+               (chan_queue.size() == 0 || chan_queue[0].barrier);
+      if (!chan_fire || parse_discard || parse_count != TAPS - 1 - offset)
+        return 0;
+      for (ahead = 0; ahead < offset; ahead++)
+        if (ahead >= chan_queue.size() || chan_queue[ahead].barrier || chan_queue[ahead].start ||
+            chan_queue[ahead].gap != 0)
+          return 0;
+      if (offset == 0 && !chan_current.last)
+        return 0;
+      if (offset > 0 && !chan_queue[offset - 1].last)
+        return 0;
+      return ahead == chan_queue.size() || chan_queue[ahead].barrier;
+    endfunction
+
     function void strobe_step(logic core_rst_n, real time_now);
       bit go;
       strobe_out = 1'b0;
@@ -1230,6 +1256,7 @@ package praxidike_smg_tb_pkg;
         S_HELD: go = chan_holding && !chan_fire && parse_at_boundary();
         S_MIDBLOCK: go = chan_fire && !parse_discard && parse_count == 7;
         S_PRESENTED: go = chan_new_present && parse_at_boundary();
+        S_SLOT_END: go = slot_end_meets(strobe_offset);
         default: go = !(chan_fire && !parse_discard && parse_count == TAPS - 1);
       endcase
       if (go && time_now < write_settle_until) begin
@@ -1368,10 +1395,11 @@ package praxidike_smg_tb_pkg;
       end
     endfunction
 
-    function void request_strobe(int mode, bit flush, bit expect_skip);
+    function void request_strobe(int mode, bit flush, bit expect_skip, int offset = 0);
       if (expect_skip)
         skip_next_strobe = 1;
       strobe_mode = mode;
+      strobe_offset = offset;
       strobe_flush = flush;
       strobe_pending++;
     endfunction
