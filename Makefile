@@ -292,10 +292,33 @@ floorplan-check: place
 
 ci-flow: synth floorplan place equivalence floorplan-check
 
+# Sign-off's bench check takes twelve runs at most, the twelve of design.json.
+# tb/runs.txt lists every run, and those beyond the twelve run here in the
+# simulator, with the kit's cell and SRAM models. A run passes when the
+# simulator ends without error and its last line is BENCH PASS.
+BENCH_OUT := $(BUILD)/bench
+BENCH_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+                $(foreach name,$(SRAM_NAMES),$(KIT)/sky130_sram_macros/verilog/$(name).v)
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+bench-extra:
+	rm -rf $(BENCH_OUT) && mkdir -p $(BENCH_OUT)
+	printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY=#1 $(BENCH_MODELS) $(RTL_FILES) \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') > $(BENCH_OUT)/files.f
+	python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	  [print(line.strip()) for line in open("tb/runs.txt") if line.strip() and line.strip() not in runs]' > $(BENCH_OUT)/runs.txt
+	test -s $(BENCH_OUT)/runs.txt || { echo "tb/runs.txt lists no run beyond design.json"; exit 1; }
+	status=0; while read -r run; do \
+	  name=$$(echo $$run | tr -d '+' | tr ' =' ',-'); \
+	  if $(SIMULATOR) sim --threads $(THREADS) --top praxidike_smg_tb -f $(BENCH_OUT)/files.f $$run +period_ns=$(BENCH_PERIOD) \
+	       > $(BENCH_OUT)/$$name.log 2> $(BENCH_OUT)/$$name.err && [ "$$(grep -v '^\s*$$' $(BENCH_OUT)/$$name.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS $$run"; else echo "FAIL $$run (log $(BENCH_OUT)/$$name.log)"; status=1; fi; \
+	done < $(BENCH_OUT)/runs.txt; exit $$status
+
 # function, the flow to placement, then the constraints and taps on the placed design
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
+	$(MAKE) --no-print-directory bench-extra
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_OUT)/$(DESIGN).def --out $(BUILD)/ci/early
 

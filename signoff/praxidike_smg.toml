@@ -73,3 +73,11 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_rst_ring.sync_first", "u_rst_ring.sync_second"]
 reason = "ring reset port, released through the ring's reset synchronizer"
+
+# Sign-off's bench takes twelve runs at most. The strobe-cycle run is the
+# thirteenth: make bench-extra runs it in CI, and here it counts for coverage
+# and mutants, though not at a release.
+[[extra_bench]]
+top = "praxidike_smg_tb"
+files = ["tb/praxidike_smg_tb_pkg.sv", "tb/praxidike_smg_tb_protocol.sv", "tb/praxidike_smg_tb.sv"]
+plusargs = ["+test=strobe_edge"]
