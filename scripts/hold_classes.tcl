@@ -97,6 +97,50 @@ foreach {class options} $classes {
     }
 }
 
+# the repairs' hold buffers, by the class of the least hold path through each
+set kind_of [dict create]
+dict for {kind list} $pins {
+    foreach pin $list {
+        dict set kind_of [get_full_name $pin] $kind
+    }
+}
+proc path_class {path} {
+    upvar kind_of kind_of
+    set start [get_property $path startpoint]
+    set end [get_full_name [get_property $path endpoint]]
+    set launch [get_property [get_property $path startpoint_clock] name]
+    set kind [expr {[dict exists $kind_of $end] ? [dict get $kind_of $end] : ""}]
+    if {$kind in {sram gate scan reset}} {
+        return [dict get {sram "into SRAM pins" gate "clock gate enables" scan "scan paths" reset "reset removal"} $kind]
+    }
+    if {[llength [get_ports -quiet [get_full_name $start]]]} {
+        return "from input ports"
+    }
+    if {$kind eq ""} {
+        return "to output ports"
+    }
+    if {"${kind}_clk" eq $launch} {
+        return "within $launch"
+    }
+    return "$launch to ${kind}_clk"
+}
+set buffers [dict create]
+set unused 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set paths [find_timing_paths -path_delay min -through [get_pins [$inst getName]/X] -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        incr unused
+        continue
+    }
+    dict incr buffers [path_class [lindex $paths 0]]
+}
+dict for {class count} $buffers {
+    lappend lines [format "%-6s %-13s %-22s %9d hold buffers on its paths" $::env(MODE) $::env(CORNER) $class $count]
+}
+lappend lines [format "%-6s %-13s %-22s %9d hold buffers" $::env(MODE) $::env(CORNER) "on no timed path" $unused]
+
 # every hold path must fall in a class
 set overall [worst_slack -min]
 if {$least eq "" || $overall < $least - 0.0005} {
