@@ -481,6 +481,18 @@ enable of every clock gate, so every gated flop shifts. In scan mode both reset
 synchronizers are bypassed and the resets come straight from the ports. The RTL ties
 ``scan_out`` low and leaves ``scan_in`` unconnected until the chains are stitched.
 
+In shift the tester drives ``core_clk`` and ``ring_clk`` in phase, so every path between
+the domains is timed for hold, although hold between them is false in func. Two
+measures meet it together. The ring tree is about 0.6 ns shallower than the core tree,
+so the flow puts clock buffers ahead of the ring tree's root until one more would take
+the ring registers' mean arrival past the core registers', at the slow corner (11
+buffers). That leaves the paths between the domains within tens of picoseconds of each
+other, where padding the held write bits and the acknowledge by 0.6 ns each would take
+hundreds of buffers. The hold repairs after the tree, after global routing and in the
+ECO time shift as a second mode at both corners beside the functional constraints, and
+pad what the chain leaves short to the margin that each repair keeps (0.1 ns in the
+flow, 0.02 ns in the ECO).
+
 
 Throughput and latency
 ----------------------
