@@ -38,63 +38,63 @@ except = [
     "_4969_",
     "_5096_",
     "_5614_",
-    "load_slew74466",
-    "load_slew74605",
+    "load_slew74384",
     "load_slew74622",
-    "load_slew74633",
     "load_slew74648",
-    "load_slew75009",
+    "load_slew75081",
     "load_slew75102",
     "load_slew75140",
-    "load_slew75210",
-    "load_slew75633",
+    "load_slew75282",
+    "load_slew75438",
+    "load_slew75487",
     "load_slew75747",
     "load_slew75750",
     "load_slew75775",
+    "load_slew76634",
     "load_slew76663",
     "load_slew76843",
+    "load_slew76854",
     "load_slew76900",
     "load_slew76903",
-    "load_slew76940",
     "load_slew77150",
-    "load_slew77162",
     "load_slew77164",
-    "load_slew77186",
     "load_slew77277",
     "load_slew77352",
-    "load_slew77540",
-    "load_slew77932",
     "load_slew78344",
-    "load_slew78400",
+    "load_slew78381",
+    "load_slew78715",
     "load_slew78735",
     "load_slew78973",
+    "load_slew78978",
     "load_slew78979",
+    "load_slew79023",
+    "load_slew79065",
     "load_slew79103",
     "load_slew79152",
     "load_slew79186",
-    "load_slew79518",
-    "load_slew79925",
-    "load_slew80211",
-    "load_slew80413",
-    "load_slew80429",
-    "max_cap76428",
+    "load_slew79929",
     "rebuffer124",
-    "u_band._1964_",
+    "u_band._2533_",
     "u_conv._3545_",
+    "u_conv._5076_",
     "u_conv._5086_",
     "u_conv._5088_",
     "u_conv.code_chan[13]$_DFF_P_",
+    "u_lane[0].u_mac._2719_",
     "u_lane[1].u_mac._2133_",
+    "u_lane[1].u_mac._2724_",
     "u_lane[1].u_mac._2754_",
     "u_lane[1].u_mac._3129_",
     "u_lane[2].u_mac._2086_",
     "u_lane[3].u_mac._2662_",
+    "u_lane[4].u_mac._2216_",
     "u_lane[4].u_mac._3043_",
     "u_lane[4].u_mac._3735_",
+    "u_lane[4].u_mac.own_q[3]$_DFF_P_",
     "u_lane[5].u_mac._2332_",
+    "u_lane[5].u_mac._2905_",
     "u_lane[5].u_mac._3105_",
     "u_lane[5].u_mac._3217_",
-    "u_regs._0620_",
     "u_regs._0645_",
     "u_ring._0421_",
     "u_stager._1535_",
