@@ -33,13 +33,17 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 013   12e806d  release   6, 40,145    +0.260  0     +0.030   0     0 markers  0      SIGNOFF PASS both, --release,
                          and 40,576   and     and   and                              clean checkout
                                       +0.205  0     +0.009
+014   8224807  slack     6, 40,245    +0.261  0     +0.090   0     not run    0      shift as a second mode in the
+                         and 40,683   and     and   and                              repairs, slack and electrical
+                                      +0.206  0     +0.100                           pass on both
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
 003-clock-tree-and-routing.rst, 004-first-full-signoff.rst, 005-eco-late-kit-update.rst,
 006-ring-domain-fence.rst, 007-antenna-cure-and-signoff.rst, 008-eco-on-run-007.rst,
 009-release-1.0.rst, 010-sram-port-gates-first-layout.rst,
-011-power-recovery-signoff.rst, 012-eco-on-run-011.rst, 013-release-1.1.rst. Runs
+011-power-recovery-signoff.rst, 012-eco-on-run-011.rst, 013-release-1.1.rst,
+014-shift-hold-by-repair.rst. Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
