@@ -11,9 +11,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the SRAMs have a typical view only, so their own delays get twice the margin
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+# The SRAMs have a typical view only. Their own delays are scaled at every corner
+# by the slow-to-typical and fast-to-typical ratios of a transistor-level read,
+# with the 5% of variation on top, so each side is as slow or as fast as the
+# worse corner makes it.
+set_timing_derate -late -cell_delay 1.91 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early -cell_delay 0.64 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late -cell_delay 1.48 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.70 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # modes
 # scan shift: every scan flop takes its scan input, every clock gate is open,
