@@ -82,6 +82,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # corner take up in part.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.1
+# Design repair leaves 10% of the slew limit in hand. Repaired to just under the
+# limit on the global routes, four nets of the layout with the SRAMs' corner
+# derates came out of extraction at up to 0.512 ns, and a scan enable tree buffer's
+# input at 0.513 ns by sign-off's.
+export SLEW_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -11,9 +11,11 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 # bank, and met3 at 0.05, at the mouth of the channel between the first two lower
 # banks), each with its tracks free for detailed routing. met1 keeps 0.35, and
 # met3, which holds no standard-cell pins and only the SRAMs' side address pins,
-# keeps nothing.
+# keeps nothing. The netlist timed with the SRAMs' corner derates left one met2
+# edge at 0.30 a track over, near (1,085, 1,400) um among 17 signal nets and a
+# scan enable branch, again with its tracks free, so met2 keeps 0.25.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.10
