@@ -280,7 +280,44 @@ foreach scene {slow shift_slow} {
     read_spef -corner $scene $spef
 }
 report_state routed
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+
+# Sign-off's extraction put 23% more capacitance on a bank's write enable than
+# this one (84.5 against 68.7 fF) and read its slew at 0.535 ns where this one
+# read 0.450 ns, so the driver of each SRAM input that this extraction puts over
+# 80% of the limit is sized up.
+proc set_slew_limit {limit} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $limit [current_design]
+    }
+    set_scene slow
+}
+set_slew_limit 0.40
+report_check_types -max_slew -violators -digits 3 > $reports/eco_routed_sram_slew.txt
+set_slew_limit 0.5
+set sized 0
+set file [open $reports/eco_routed_sram_slew.txt]
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S*u_macro/\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        regexp {^(.*_)(\d+)$} [[$driver getMaster] getName] -> family drive
+        foreach larger {2 4 8 12 16} {
+            set master [[ord::get_db] findMaster $family$larger]
+            if {$larger > $drive && $master ne "NULL"} {
+                utl::info ECO 9 "$pin: [$driver getName] [[$driver getMaster] getName] becomes [$master getName]"
+                replace_cell [$driver getName] [$master getName]
+                incr sized
+                break
+            }
+        }
+    }
+}
+close $file
+
+if {$sized || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     global_route -start_incremental
     set_dont_use sky130_fd_sc_hd__buf_1
     repair_design -slew_margin 10 -cap_margin 15

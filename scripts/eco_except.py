@@ -32,6 +32,11 @@ def moved_cells(path):
         fail(f"{path} gives no count of moved resized cells")
     if count != len(names):
         fail(f"{path} counts {count} moved resized cells and lists {len(names)}")
+    # frozen cells that a second repair round moved, the router's diodes aside
+    for line in lines:
+        found = LINE.fullmatch(line.strip())
+        if found and found[1] == "moved" and "__diode_" not in found[3]:
+            names.append(found[2].replace("\\", ""))
     return sorted(names)
 
 
@@ -52,11 +57,11 @@ def main():
     if args.check:
         if updated != text:
             fail(f"{args.config}: the except list differs from the {len(names)} moved cells of {args.changes}")
-        print(f"except list holds the {len(names)} moved resized cells")
+        print(f"except list holds the {len(names)} moved cells")
         return
     with open(args.config, "w") as file:
         file.write(updated)
-    print(f"except list written with {len(names)} moved resized cells")
+    print(f"except list written with {len(names)} moved cells")
 
 
 if __name__ == "__main__":
