@@ -230,10 +230,14 @@ clock-report: final
 
 # worst setup and hold at the SRAM pins and the port clock gates' enables, from the
 # final database and the flow's extraction, in func mode at both corners
+# At the slow corner the read paths are timed again with the slowest simulated
+# read of each macro at ss (spice/sram_corners.rst) and the late variation.
 SRAM_OUT := $(BUILD)/sram_margins
+SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 4.21 sky130_sram_1kbyte_1rw1r_32x256_8 3.58
 sram-margins: final
 	rm -rf $(SRAM_OUT) && mkdir -p $(SRAM_OUT)
 	for corner in $(TIMING_CORNERS); do \
+	  SRAM_SIMULATED_READ="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_READ)')" SRAM_READ_VARIATION=1.05 \
 	  ODB=$(RESULTS)/6_final.odb MODE=func SDC=constraints/func.sdc $(call corner_env,$$corner) \
 	  SPEF=$(FINAL_OUT)/timing_func_$$corner.spef REPORT=$(SRAM_OUT)/func_$$corner.txt \
 	  $(call run_pnr,scripts/sram_margins.tcl) > $(SRAM_OUT)/func_$$corner.log 2>&1 \
