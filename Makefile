@@ -359,6 +359,16 @@ signoff: final
 	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(BUILD)/signoff/$(DESIGN).log; \
 	exit $$status
 
+# transistor-level timing of both SRAM macros at the three corners
+# The runs take hours, so sign-off doesn't start them. The table is
+# committed; finished runs under build/spice are not repeated.
+SPICE_JOBS ?= 4
+SPICE_THREADS ?= 2
+.PHONY: sram-spice
+sram-spice:
+	python3 spice/sram_corners.py --out $(BUILD)/spice --table spice/sram_corners.rst \
+	  --jobs $(SPICE_JOBS) --threads $(SPICE_THREADS)
+
 # picture of the placed design
 # The viewer draws no cells at more than about 2 um a pixel, so the die needs
 # some 1,600 pixels across. Sixteen colours then keep the file small.
