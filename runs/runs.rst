@@ -36,6 +36,12 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 014   8224807  slack     6, 40,245    +0.261  0     +0.090   0     not run    0      shift as a second mode in the
                          and 40,683   and     and   and                              repairs, slack and electrical
                                       +0.206  0     +0.100                           pass on both
+015   3aacf4f  slack     6, 40,529    +0.183  0     +0.100   0     not run    0      SRAM corner derates; slew and
+                         and 40,911   and     and   and                              met2 faults repaired, slack and
+                                      +0.200  0     +0.095                           electrical pass on both
+016   3aacf4f  sign-off  6, 40,529    +0.183  0     +0.100   0     0 markers  0      SIGNOFF PASS both, --record,
+                         and 40,911   and     and   and                              1.90% changed
+                                      +0.200  0     +0.095
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
@@ -43,7 +49,8 @@ Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorp
 006-ring-domain-fence.rst, 007-antenna-cure-and-signoff.rst, 008-eco-on-run-007.rst,
 009-release-1.0.rst, 010-sram-port-gates-first-layout.rst,
 011-power-recovery-signoff.rst, 012-eco-on-run-011.rst, 013-release-1.1.rst,
-014-shift-hold-by-repair.rst. Runs
+014-shift-hold-by-repair.rst, 015-sram-corner-derates.rst,
+016-signoff-after-derates.rst. Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
