@@ -482,25 +482,26 @@ synchronizers are bypassed and the resets come straight from the ports. The RTL 
 ``scan_out`` low and leaves ``scan_in`` unconnected until the chains are stitched.
 
 In shift the tester drives ``core_clk`` and ``ring_clk`` in phase, so every path between
-the domains is timed for hold, although hold between them is false in func. Two
-measures meet it together. Before the chain described here, the ring registers' mean
-clock arrival is 1.48 ns at the slow corner against 3.62 ns for the core registers
-(about 0.6 ns apart at the fast corner). The flow therefore puts clkbuf_2 cells ahead
-of the ring tree's root, one at a time, until one more would take the ring registers'
-mean arrival past the core registers' at the slow corner. Run 016 took 13 buffers, about
-0.16 ns each, and ended 0.05 ns short of the core tree. Padding the held write bits and
-the acknowledge by the whole gap would take hundreds of buffers. What the chain leaves
-comes from the spread of each tree and from on-chip variation, since the two trees
-share no clock path. The hold repairs after the tree, after global routing and in the
-ECO time shift as a second mode at both corners beside the functional constraints, and
-pad what the chain leaves short to the margin that each repair keeps (0.1 ns in the
-flow, 0.02 ns in the ECO).
+the domains is timed for hold, although hold between them is false in func. Two measures
+meet it together. Before the chain described here, the ring registers' mean clock
+arrival is 1.48 ns at the slow corner against 3.62 ns for the core registers (about 0.6
+ns apart at the fast corner). The flow therefore puts clkbuf_2 cells ahead of the ring
+tree's root, one at a time, until one more would take the ring registers' mean arrival
+past the core registers' at the slow corner. Run 016 took 13 buffers, about 0.16 ns
+each, and ended 0.05 ns short of the core tree on the flow's placement estimate. Padding
+the held write bits and the acknowledge by the whole gap would take hundreds of buffers.
+What the chain leaves comes from the spread of each tree and from on-chip variation,
+since the two trees share no clock path. The hold repairs after the tree, after global
+routing and in the ECO time shift as a second mode at both corners beside the functional
+constraints, and pad what the chain leaves short to the margin that each repair keeps
+(0.1 ns in the flow, 0.02 ns in the ECO).
 
 These checks are pessimistic. With ``scan_en`` high, a scan flip-flop captures its scan
-input, not ``D``, but the cell's hold check on ``D`` has no condition on the scan enable,
-so the timing tools check it in shift as well. The repair meets it with about 130
-hold buffers that lie on no path that func times (run 016). The alternative, hold made false between the clocks at the named
-crossing flip-flops' ``D`` pins in shift, would need its own proof and is not used.
+input, not ``D``, but the cell's hold check on ``D`` has no condition on the scan
+enable, so the timing tools check it in shift as well. The repair meets it with about
+130 hold buffers that lie on no path that func times (run 016). The alternative, hold
+made false between the clocks at the named crossing flip-flops' ``D`` pins in shift,
+would need its own proof and is not used.
 
 
 Throughput and latency
