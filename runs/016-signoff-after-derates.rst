@@ -56,7 +56,18 @@ figures for every class that it times, and times no path between the domains)::
    from input ports           0.197       0.153    0.192    0.167
    to output ports            0.153       0.140    0.214    0.154
 
-The least is the core's acknowledge into the ring's synchronizer (``u_regs.xfer_ack``
+At ss_100C_1v60 every class keeps at least 0.2 ns in both versions (own extraction,
+shift; the figures of runs 011 and 012 at ss were not kept)::
+
+   class                  frozen 016  ECO 016
+   within core_clk            0.513    0.520
+   within ring_clk            0.778    0.785
+   ring_clk to core_clk       1.122    0.898
+   core_clk to ring_clk       0.408    0.660
+   into SRAM pins             0.314    0.320
+   scan paths                 0.215    0.270
+
+The least at ff is the core's acknowledge into the ring's synchronizer (``u_regs.xfer_ack``
 to ``u_ring.u_ack_sync.sync_first``), 0.066 ns by the own extraction, where sign-off
 reads at least 0.100 ns. The repairs put in 538 hold buffers (110 after the tree, 428
 after global routing); 155 of them lie on paths from the ring to the core in shift, and
