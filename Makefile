@@ -233,7 +233,7 @@ clock-report: final
 # At the slow corner the read paths are timed again with the slowest simulated
 # read of each macro at ss (spice/sram_corners.rst) and the late variation.
 SRAM_OUT := $(BUILD)/sram_margins
-SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 4.21 sky130_sram_1kbyte_1rw1r_32x256_8 3.58
+SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 3.515 sky130_sram_1kbyte_1rw1r_32x256_8 3.270
 sram-margins: final
 	rm -rf $(SRAM_OUT) && mkdir -p $(SRAM_OUT)
 	for corner in $(TIMING_CORNERS); do \
