@@ -33,97 +33,80 @@ rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.ca
 start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
-    "_4648_",
-    "_5323_",
-    "load_slew68482",
-    "load_slew68486",
-    "load_slew68507",
-    "load_slew68533",
-    "load_slew68554",
-    "load_slew68633",
-    "load_slew68640",
-    "load_slew68676",
-    "load_slew68971",
-    "load_slew69039",
-    "load_slew69040",
-    "load_slew69068",
-    "load_slew69094",
-    "load_slew69133",
-    "load_slew69157",
-    "load_slew69164",
-    "load_slew69170",
-    "load_slew69193",
-    "load_slew69202",
-    "load_slew69207",
-    "load_slew69243",
-    "load_slew69274",
-    "load_slew69392",
-    "load_slew69397",
-    "load_slew69424",
-    "load_slew69437",
-    "load_slew69654",
-    "load_slew69747",
-    "load_slew69759",
-    "load_slew69760",
-    "load_slew69765",
-    "load_slew70035",
-    "load_slew70186",
-    "load_slew70288",
-    "load_slew70482",
-    "load_slew70573",
-    "load_slew70627",
-    "load_slew70726",
-    "load_slew70728",
-    "load_slew70742",
-    "load_slew70759",
-    "load_slew70799",
-    "load_slew70873",
-    "load_slew70965",
-    "load_slew71103",
-    "load_slew71139",
-    "load_slew71303",
-    "load_slew71325",
-    "load_slew71425",
-    "load_slew71463",
-    "load_slew71614",
-    "load_slew71725",
-    "load_slew71787",
-    "load_slew71955",
-    "load_slew71960",
-    "load_slew72146",
-    "load_slew72217",
-    "load_slew72383",
-    "load_slew72726",
-    "load_slew72945",
-    "load_slew72970",
-    "load_slew73127",
-    "load_slew73182",
-    "load_slew73323",
-    "load_slew73780",
-    "load_slew73781",
-    "load_slew73787",
-    "load_slew73793",
-    "load_slew73828",
-    "load_slew73937",
-    "u_colbank[3].u_mem.port0_write_data_q[27]$_DFF_P_",
-    "u_colbank[4].u_mem.port0_read_data[21]$_DFF_P_",
-    "u_conv._3568_",
-    "u_conv._3817_",
-    "u_conv._4202_",
-    "u_conv._4203_",
-    "u_conv._4385_",
-    "u_conv._4856_",
-    "u_conv._4870_",
-    "u_conv._4884_",
-    "u_conv.code_scram[14]$_DFF_P_",
-    "u_conv.code_scram[19]$_DFF_P_",
+    "_4653_",
+    "hold79329",
+    "load_slew73952",
+    "load_slew73975",
+    "load_slew74012",
+    "load_slew74062",
+    "load_slew74176",
+    "load_slew74213",
+    "load_slew74217",
+    "load_slew74564",
+    "load_slew74592",
+    "load_slew74963",
+    "load_slew75284",
+    "load_slew75339",
+    "load_slew75560",
+    "load_slew75750",
+    "load_slew75756",
+    "load_slew76093",
+    "load_slew76114",
+    "load_slew76135",
+    "load_slew76176",
+    "load_slew76205",
+    "load_slew76255",
+    "load_slew76257",
+    "load_slew76267",
+    "load_slew76304",
+    "load_slew76467",
+    "load_slew76810",
+    "load_slew76835",
+    "load_slew76887",
+    "load_slew76934",
+    "load_slew77205",
+    "load_slew77321",
+    "load_slew77400",
+    "load_slew77578",
+    "load_slew77616",
+    "load_slew77789",
+    "load_slew77924",
+    "load_slew78176",
+    "load_slew78473",
+    "load_slew78487",
+    "load_slew78749",
+    "load_slew79202",
+    "load_slew79597",
+    "rebuffer375",
+    "u_band._2318_",
+    "u_band._2455_",
+    "u_band._2629_",
+    "u_band._3048_",
+    "u_colbank[2].u_mem.u_macro_95",
+    "u_colbank[3].u_mem.port0_write_data_q[25]$_DFF_P_",
+    "u_conv._3340_",
+    "u_conv._3346_",
+    "u_conv._4189_",
+    "u_conv._4392_",
+    "u_conv._4413_",
+    "u_conv.code_scram[8]$_DFF_P_",
+    "u_lane[0].u_mac._2719_",
     "u_lane[0].u_mac._2739_",
-    "u_lane[0].u_mac._2874_",
-    "u_lane[0].u_mac._3382_",
-    "u_lane[2].u_mac._2086_",
-    "u_lane[3].u_mac._2115_",
+    "u_lane[0].u_mac.own_q[14]$_DFF_P_",
+    "u_lane[1].u_mac._2124_",
+    "u_lane[1].u_mac._2162_",
+    "u_lane[1].u_mac._2754_",
+    "u_lane[2].u_mac._3151_",
+    "u_lane[2].u_mac._3164_",
+    "u_lane[3].u_mac._2449_",
     "u_lane[3].u_mac._2753_",
-    "u_lane[3].u_mac._2794_",
+    "u_lane[4].u_mac._2879_",
+    "u_lane[5].u_mac._2170_",
+    "u_regs._0666_",
+    "u_seq._1114_",
+    "u_stager._1500_",
+    "u_stager._1553_",
+    "u_stager.g_buffer[1].g_sample[4].value[20]$_DFF_P_",
 ]
 reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
 
