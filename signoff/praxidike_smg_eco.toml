@@ -33,79 +33,50 @@ rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.ca
 start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
-    "_4653_",
-    "hold79329",
-    "load_slew73952",
-    "load_slew73975",
-    "load_slew74012",
-    "load_slew74062",
-    "load_slew74176",
-    "load_slew74213",
-    "load_slew74217",
-    "load_slew74564",
-    "load_slew74592",
-    "load_slew74963",
-    "load_slew75284",
-    "load_slew75339",
-    "load_slew75560",
-    "load_slew75750",
-    "load_slew75756",
-    "load_slew76093",
-    "load_slew76114",
-    "load_slew76135",
-    "load_slew76176",
-    "load_slew76205",
-    "load_slew76255",
-    "load_slew76257",
-    "load_slew76267",
-    "load_slew76304",
-    "load_slew76467",
-    "load_slew76810",
-    "load_slew76835",
-    "load_slew76887",
-    "load_slew76934",
-    "load_slew77205",
-    "load_slew77321",
-    "load_slew77400",
-    "load_slew77578",
-    "load_slew77616",
-    "load_slew77789",
-    "load_slew77924",
-    "load_slew78176",
-    "load_slew78473",
-    "load_slew78487",
-    "load_slew78749",
-    "load_slew79202",
-    "load_slew79597",
-    "rebuffer375",
-    "u_band._2318_",
-    "u_band._2455_",
-    "u_band._2629_",
-    "u_band._3048_",
-    "u_colbank[2].u_mem.u_macro_95",
-    "u_colbank[3].u_mem.port0_write_data_q[25]$_DFF_P_",
-    "u_conv._3340_",
-    "u_conv._3346_",
-    "u_conv._4189_",
-    "u_conv._4392_",
-    "u_conv._4413_",
-    "u_conv.code_scram[8]$_DFF_P_",
-    "u_lane[0].u_mac._2719_",
-    "u_lane[0].u_mac._2739_",
-    "u_lane[0].u_mac.own_q[14]$_DFF_P_",
-    "u_lane[1].u_mac._2124_",
-    "u_lane[1].u_mac._2162_",
-    "u_lane[1].u_mac._2754_",
-    "u_lane[2].u_mac._3151_",
-    "u_lane[2].u_mac._3164_",
-    "u_lane[3].u_mac._2449_",
-    "u_lane[3].u_mac._2753_",
-    "u_lane[4].u_mac._2879_",
-    "u_lane[5].u_mac._2170_",
-    "u_regs._0666_",
-    "u_seq._1114_",
-    "u_stager._1500_",
-    "u_stager._1553_",
+    "_4611_",
+    "load_slew75417",
+    "load_slew75426",
+    "load_slew75700",
+    "load_slew75706",
+    "load_slew75811",
+    "load_slew75904",
+    "load_slew76348",
+    "load_slew76411",
+    "load_slew76724",
+    "load_slew76736",
+    "load_slew76851",
+    "load_slew76982",
+    "load_slew77354",
+    "load_slew77806",
+    "load_slew77934",
+    "load_slew78043",
+    "load_slew78453",
+    "load_slew78861",
+    "load_slew78920",
+    "load_slew79190",
+    "load_slew79194",
+    "load_slew79195",
+    "load_slew79259",
+    "load_slew79324",
+    "load_slew79851",
+    "load_slew79875",
+    "max_cap75947",
+    "max_cap82407",
+    "rebuffer81211",
+    "rebuffer81212",
+    "u_band._1986_",
+    "u_band._2946_",
+    "u_chest.write_address_q[8]$_DFF_P_",
+    "u_chest.write_data_q[10]$_DFF_P_",
+    "u_chest.write_data_q[5]$_DFF_P_",
+    "u_colbank[0].u_mem.port0_write_data_q[18]$_DFF_P_",
+    "u_colbank[3].u_mem.port0_write_data_q[13]$_DFF_P_",
+    "u_conv._3564_",
+    "u_conv._5554_",
+    "u_lane[1].u_mac._2119_",
+    "u_lane[3].u_mac._2611_",
+    "u_lane[4].u_mac._2894_",
+    "u_stager._2065_",
     "u_stager.g_buffer[1].g_sample[4].value[20]$_DFF_P_",
 ]
 reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
