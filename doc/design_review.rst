@@ -288,15 +288,15 @@ with the fix that followed.
    * - Simulated read against the view
      - The derates scale the typical view's read (0.34 to 0.53 ns), not the simulated
        one. At ss a column bank's read is timed at most 0.92 ns where the simulation
-       gives 3.76 ns with variation, so sign-off overstates the read paths' setup slack
-       by about 2.8 ns (3.6 ns for a 32x512 macro).
+       gives 3.43 ns with variation, so sign-off overstates the read paths' setup slack
+       by about 2.5 ns (2.9 ns for a 32x512 macro).
      - high
      - Derates not changed: the view is the kit's model of the macro, and a derate of
        about 11 would time its slowest load point past the half cycle. Every read path
        is timed again with the simulated ss read in place of the view's, and the least
        margin stands as an estimate among the open items.
-     - ``make sram-margins`` (0.22 ns from a column bank, 0.60 ns from a 32x512 macro),
-       run 016
+     - ``make sram-margins`` (0.84 ns from a column bank, 1.46 ns from a 32x512 macro),
+       run 018
    * - SRAM check values
      - The macros' setup and hold values at the address and chip select stay at the
        typical view's. Scaled like the read, setup at ss would grow by about 0.09 ns and
@@ -309,14 +309,14 @@ with the fix that followed.
      - The plan said 11 buffers close a 0.6 ns gap, but a clkbuf at the slow corner
        takes at least 0.09 ns, so 11 would add 1 ns or more.
      - low
-     - The plan gives the measured gap at the slow corner (1.48 ns against 3.62 ns), the
+     - The plan gives the measured gap at the slow corner (1.68 ns against 3.54 ns), the
        cell, and the count and delay of the buffers that the flow put in.
-     - flow log of run 016 (13 buffers, 0.05 ns short of the core tree)
+     - flow log of run 018 (11 buffers, 0.09 ns short of the core tree)
    * - Hold between the domains in shift
      - With ``scan_en`` high every crossing flip-flop captures its scan input, so the
        hold checks on their ``D`` pins in shift guard nothing, yet the repair pads them.
      - medium
      - Not changed. The checks are pessimistic but correct as timed, and the repair
-       meets them with about 130 buffers (run 016). The plan says so, and names the alternative
+       meets them with about 100 buffers (run 018). The plan says so, and names the alternative
        (hold false at the named ``D`` pins in shift) that would need its own proof.
-     - ``make hold-classes``, run 016
+     - ``make hold-classes``, run 018
