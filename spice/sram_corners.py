@@ -43,6 +43,14 @@ class RunFailed(Exception):
     pass
 
 
+class NotFinished(RunFailed):
+    pass
+
+
+# with --finished-only no run is started, and a deck without a finished run fails
+FINISHED_ONLY = False
+
+
 def edge(cycle):
     return FIRST_EDGE + cycle * PERIOD
 
@@ -264,7 +272,8 @@ def ngspice(deck_text, folder, threads, timeout):
     log_path = os.path.join(folder, "ngspice.log")
     record_path = os.path.join(folder, "run.json")
     usage = os.path.join(folder, "usage.txt")
-    wait_for_other(folder, deck_path, deck_text)
+    if not FINISHED_ONLY:
+        wait_for_other(folder, deck_path, deck_text)
     if os.path.exists(record_path):
         with open(record_path) as handle:
             record = json.load(handle)
@@ -277,6 +286,8 @@ def ngspice(deck_text, folder, threads, timeout):
         with open(record_path, "w") as handle:
             json.dump(record, handle)
         return record
+    if FINISHED_ONLY:
+        raise NotFinished(f"no finished run in {os.path.basename(folder)}")
     with open(deck_path, "w") as handle:
         handle.write(deck_text)
     with open(os.path.join(folder, ".spiceinit"), "w") as handle:
@@ -474,10 +485,16 @@ def capture_chain(macro, corner, models, out, rounds, hours, threads, timeout, l
         deck, expected = capture_deck(macro, corner, models, offsets, label)
         folder = os.path.join(out, "runs", f"{macro}_{corner}_capture{label}")
         log(f"{macro} {corner}: register capture round {label}")
-        record = ngspice(deck.text(), folder, threads, timeout)
+        try:
+            record = ngspice(deck.text(), folder, threads, timeout)
+        except NotFinished:
+            if not records:
+                raise
+            log(f"{macro} {corner}: round {label} not run, the table takes {len(records)} rounds")
+            break
         records.append(record)
         if record["status"] != 0:
-            raise RunFailed(f"{folder}: ngspice ended with status {record['status']}")
+            raise RunFailed(f"{os.path.basename(folder)}: ngspice ended with status {record['status']}")
         values = parse(os.path.join(folder, "ngspice.log"), list(expected))
         outcomes = {}
         for name, (pin, kind, cycle, offset, target) in expected.items():
@@ -521,7 +538,7 @@ def read_run(macro, corner, models, out, threads, timeout, log):
     log(f"{macro} {corner}: read")
     record = ngspice(deck.text(), folder, threads, timeout)
     if record["status"] != 0:
-        raise RunFailed(f"{folder}: ngspice ended with status {record['status']}")
+        raise RunFailed(f"{os.path.basename(folder)}: ngspice ended with status {record['status']}")
     values = parse(os.path.join(folder, "ngspice.log"), list(expected))
     return read_results(deck, expected, values), [record]
 
@@ -715,7 +732,7 @@ def write_table(path, command, corners, results, failures, records, model_checks
     rows = []
     for (macro, corner, kind), runs in sorted(records.items()):
         wall = sum(run.get("wall_s") or 0 for run in runs)
-        peak = max((run.get("peak_mb") or 0) for run in runs)
+        peak = max(((run.get("peak_mb") or 0) for run in runs), default=0)
         status = "failed: " + failures[(macro, corner, kind)] if (macro, corner, kind) in failures else "passed"
         rows.append([macro, corner, kind, str(len(runs)), f"{wall / 60:.0f}", f"{peak / 1024:.1f}", status])
     lines += grid(["Macro", "Corner", "Runs", "Count", "Wall (min)", "Peak (GB)", "Result"], rows)
@@ -757,6 +774,8 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--finished-only", action="store_true",
+                        help="start no run and write the table from the finished ones")
     options = parser.parse_args()
     out = os.path.realpath(options.out)
     os.makedirs(out, exist_ok=True)
@@ -764,6 +783,8 @@ def main():
         return self_test(out)
     if options.jobs > 4 or options.threads > 2:
         parser.error("at most 4 runs of 2 threads each")
+    global FINISHED_ONLY
+    FINISHED_ONLY = options.finished_only
 
     lock = threading.Lock()
 
@@ -819,6 +840,8 @@ def main():
     with open(os.path.join(out, "results.json"), "w") as handle:
         json.dump({"|".join(key): value for key, value in results.items()}, handle, indent=1)
     command = "python3 spice/sram_corners.py --out " + options.out + " --table " + options.table
+    if FINISHED_ONLY:
+        command += " --finished-only"
     write_table(options.table, command, options.corners, results, failures, records, model_checks)
     log(f"table written to {options.table}")
     return 1 if failures else 0
