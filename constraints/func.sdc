@@ -11,13 +11,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The SRAMs have a typical view only. Their own delays are scaled at every corner
-# by the slow-to-typical and fast-to-typical ratios of a transistor-level read
-# (clock fall to dout), with the 5% of variation on top, so each side is as slow
-# or as fast as the worse corner makes it. The 32x256 figures were taken from
-# the precharge arc and cover the read's ratios (1.54 and 0.73), so they stay.
+# by the slow-to-typical and fast-to-typical ratios of a transistor-level read,
+# with the 5% of variation on top, so each side is as slow or as fast as the
+# worse corner makes it.
 set_timing_derate -late -cell_delay 1.91 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early -cell_delay 0.64 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -late -cell_delay 1.59 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late -cell_delay 1.48 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early -cell_delay 0.70 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # modes

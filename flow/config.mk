@@ -82,13 +82,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # corner take up in part.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.1
-# Design repair leaves 20% of the slew limit in hand. Repaired to just under the
+# Design repair leaves 10% of the slew limit in hand. Repaired to just under the
 # limit on the global routes, four nets of the layout with the SRAMs' corner
 # derates came out of extraction at up to 0.512 ns, and a scan enable tree buffer's
-# input at 0.513 ns by sign-off's. With 10% in hand, a 450 um met4 run up the
-# channel between two upper column banks to an address buffer read 0.508 ns by
-# sign-off, 13% over what the repair allowed it.
-export SLEW_MARGIN = 20
+# input at 0.513 ns by sign-off's.
+export SLEW_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -33,51 +33,97 @@ rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.ca
 start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
-    "_4611_",
-    "load_slew75417",
-    "load_slew75426",
-    "load_slew75700",
-    "load_slew75706",
-    "load_slew75811",
-    "load_slew75904",
-    "load_slew76348",
-    "load_slew76411",
-    "load_slew76724",
-    "load_slew76736",
-    "load_slew76851",
-    "load_slew76982",
-    "load_slew77354",
-    "load_slew77806",
-    "load_slew77934",
-    "load_slew78043",
-    "load_slew78453",
-    "load_slew78861",
-    "load_slew78920",
-    "load_slew79190",
-    "load_slew79194",
-    "load_slew79195",
-    "load_slew79259",
-    "load_slew79324",
-    "load_slew79851",
-    "load_slew79875",
-    "max_cap75947",
-    "max_cap82407",
-    "rebuffer81211",
-    "rebuffer81212",
-    "u_band._1986_",
-    "u_band._2946_",
-    "u_chest.write_address_q[8]$_DFF_P_",
-    "u_chest.write_data_q[10]$_DFF_P_",
-    "u_chest.write_data_q[5]$_DFF_P_",
-    "u_colbank[0].u_mem.port0_write_data_q[18]$_DFF_P_",
-    "u_colbank[3].u_mem.port0_write_data_q[13]$_DFF_P_",
-    "u_conv._3564_",
-    "u_conv._5554_",
-    "u_lane[1].u_mac._2119_",
-    "u_lane[3].u_mac._2611_",
-    "u_lane[4].u_mac._2894_",
-    "u_stager._2065_",
-    "u_stager.g_buffer[1].g_sample[4].value[20]$_DFF_P_",
+    "_4648_",
+    "_5323_",
+    "load_slew68482",
+    "load_slew68486",
+    "load_slew68507",
+    "load_slew68533",
+    "load_slew68554",
+    "load_slew68633",
+    "load_slew68640",
+    "load_slew68676",
+    "load_slew68971",
+    "load_slew69039",
+    "load_slew69040",
+    "load_slew69068",
+    "load_slew69094",
+    "load_slew69133",
+    "load_slew69157",
+    "load_slew69164",
+    "load_slew69170",
+    "load_slew69193",
+    "load_slew69202",
+    "load_slew69207",
+    "load_slew69243",
+    "load_slew69274",
+    "load_slew69392",
+    "load_slew69397",
+    "load_slew69424",
+    "load_slew69437",
+    "load_slew69654",
+    "load_slew69747",
+    "load_slew69759",
+    "load_slew69760",
+    "load_slew69765",
+    "load_slew70035",
+    "load_slew70186",
+    "load_slew70288",
+    "load_slew70482",
+    "load_slew70573",
+    "load_slew70627",
+    "load_slew70726",
+    "load_slew70728",
+    "load_slew70742",
+    "load_slew70759",
+    "load_slew70799",
+    "load_slew70873",
+    "load_slew70965",
+    "load_slew71103",
+    "load_slew71139",
+    "load_slew71303",
+    "load_slew71325",
+    "load_slew71425",
+    "load_slew71463",
+    "load_slew71614",
+    "load_slew71725",
+    "load_slew71787",
+    "load_slew71955",
+    "load_slew71960",
+    "load_slew72146",
+    "load_slew72217",
+    "load_slew72383",
+    "load_slew72726",
+    "load_slew72945",
+    "load_slew72970",
+    "load_slew73127",
+    "load_slew73182",
+    "load_slew73323",
+    "load_slew73780",
+    "load_slew73781",
+    "load_slew73787",
+    "load_slew73793",
+    "load_slew73828",
+    "load_slew73937",
+    "u_colbank[3].u_mem.port0_write_data_q[27]$_DFF_P_",
+    "u_colbank[4].u_mem.port0_read_data[21]$_DFF_P_",
+    "u_conv._3568_",
+    "u_conv._3817_",
+    "u_conv._4202_",
+    "u_conv._4203_",
+    "u_conv._4385_",
+    "u_conv._4856_",
+    "u_conv._4870_",
+    "u_conv._4884_",
+    "u_conv.code_scram[14]$_DFF_P_",
+    "u_conv.code_scram[19]$_DFF_P_",
+    "u_lane[0].u_mac._2739_",
+    "u_lane[0].u_mac._2874_",
+    "u_lane[0].u_mac._3382_",
+    "u_lane[2].u_mac._2086_",
+    "u_lane[3].u_mac._2115_",
+    "u_lane[3].u_mac._2753_",
+    "u_lane[3].u_mac._2794_",
 ]
 reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
 
