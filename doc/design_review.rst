@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and
 the plan, and the fixed plan was reviewed again in the same way. Every row is a fault
 shown with a concrete case. The first ten rows come from the review of the plan, the
-next six from the second review, and the last four from the review of the shift
-clocking and the SRAM corner derates.
+next six from the second review, the next four from the review of the shift clocking
+and the SRAM corner derates, and the last four from the review of the corrected
+derates.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +296,8 @@ with the fix that followed.
        about 11 would time its slowest load point past the half cycle. Every read path
        is timed again with the simulated ss read in place of the view's, and the least
        margin stands as an estimate among the open items.
-     - ``make sram-margins`` (0.84 ns from a column bank, 1.46 ns from a 32x512 macro),
-       run 018
+     - ``make sram-margins`` (0.54 ns from a column bank, 1.33 ns from a 32x512 macro),
+       run 016
    * - SRAM check values
      - The macros' setup and hold values at the address and chip select stay at the
        typical view's. Scaled like the read, setup at ss would grow by about 0.09 ns and
@@ -309,14 +310,45 @@ with the fix that followed.
      - The plan said 11 buffers close a 0.6 ns gap, but a clkbuf at the slow corner
        takes at least 0.09 ns, so 11 would add 1 ns or more.
      - low
-     - The plan gives the measured gap at the slow corner (1.68 ns against 3.54 ns), the
+     - The plan gives the measured gap at the slow corner (1.48 ns against 3.62 ns), the
        cell, and the count and delay of the buffers that the flow put in.
-     - flow log of run 018 (11 buffers, 0.09 ns short of the core tree)
+     - flow log of run 016 (13 buffers, 0.05 ns short of the core tree)
    * - Hold between the domains in shift
      - With ``scan_en`` high every crossing flip-flop captures its scan input, so the
        hold checks on their ``D`` pins in shift guard nothing, yet the repair pads them.
      - medium
      - Not changed. The checks are pessimistic but correct as timed, and the repair
-       meets them with about 100 buffers (run 018). The plan says so, and names the alternative
+       meets them with about 130 buffers (run 016). The plan says so, and names the alternative
        (hold false at the named ``D`` pins in shift) that would need its own proof.
-     - ``make hold-classes``, run 018
+     - ``make hold-classes``, run 016
+   * - SRAM hold at the address pins
+     - The view gives -0.056 ns of hold at the address and chip select. The simulated
+       32x256 registers need 0.21 to 0.26 ns at tt and up to 0.33 ns at ff, so the least
+       hold into an address pin (0.160 ns at tt, run 016) would be about -0.1 ns.
+     - high
+     - Not fixed in release 1.2, which was under way. The plan gives the estimate, and
+       the README lists a hold margin at the SRAM inputs of the simulated hold less the
+       view's as open, with the 32x512 and slow-corner capture runs still to do.
+     - spice/sram_corners.rst
+   * - Precharge not timed
+     - The view puts both ``dout`` edges after the falling edge, while ``dout`` falls
+       1.23 ns after the next rising edge at ff, the edge that captures it. Sign-off's
+       hold at the capture registers does not see this.
+     - medium
+     - The plan gives the margin: the capture registers' clocks lie within 0.13 ns of the
+       macros' at ff, so the capture holds by more than 1 ns, and no path captures
+       ``dout`` on a falling edge or over more than one cycle.
+     - ``make clock-report``, run 016
+   * - 32x512 early derate
+     - The 0.70 rests on a precharge arc of an earlier run whose figures are not in the
+       table, and a precharge ratio does not bound the read's.
+     - low
+     - Kept for the release. The 32x512 read at ff was left running, and its ratio is
+       in spice/sram_corners.rst once it ends.
+     - spice/sram_corners.rst
+   * - Rounding of the kept derates
+     - The 32x256 read gives 1.547 and 0.727, which round in the safe direction to 1.55
+       and 0.72, not 1.54 and 0.73.
+     - low
+     - The plan gives 1.55 and 0.72. The derates of 1.91 and 0.64 cover both.
+     - none needed

@@ -484,11 +484,10 @@ synchronizers are bypassed and the resets come straight from the ports. The RTL 
 In shift the tester drives ``core_clk`` and ``ring_clk`` in phase, so every path between
 the domains is timed for hold, although hold between them is false in func. Two measures
 meet it together. Before the chain described here, the ring registers' mean clock
-arrival is 1.68 ns at the slow corner against 3.54 ns for the core registers (about 0.6
+arrival is 1.48 ns at the slow corner against 3.62 ns for the core registers (about 0.6
 ns apart at the fast corner). The flow therefore puts clkbuf_2 cells ahead of the ring
 tree's root, one at a time, until one more would take the ring registers' mean arrival
-past the core registers' at the slow corner. Run 018 took 11 buffers, about 0.16 ns
-each, and ended 0.09 ns short of the core tree on the flow's placement estimate. Padding
+past the core registers' at the slow corner. Run 016 took 13 buffers, about 0.16 ns each, and ended 0.05 ns short of the core tree on the flow's placement estimate. Padding
 the held write bits and the acknowledge by the whole gap would take hundreds of buffers.
 What the chain leaves comes from the spread of each tree and from on-chip variation,
 since the two trees share no clock path. The hold repairs after the tree, after global
@@ -498,8 +497,7 @@ constraints, and pad what the chain leaves short to the margin that each repair 
 
 These checks are pessimistic. With ``scan_en`` high, a scan flip-flop captures its scan
 input, not ``D``, but the cell's hold check on ``D`` has no condition on the scan
-enable, so the timing tools check it in shift as well. The repair meets it with about
-100 hold buffers that lie on no path that func times (run 018). The alternative, hold
+enable, so the timing tools check it in shift as well. The repair meets it with about 130 hold buffers that lie on no path that func times (run 016). The alternative, hold
 made false between the clocks at the named crossing flip-flops' ``D`` pins in shift,
 would need its own proof and is not used.
 
@@ -839,27 +837,48 @@ sky130_sram_2kbyte_1rw1r_32x512_8  read      1.91 - 2.35  2.72 - 3.52  not run  
 sky130_sram_2kbyte_1rw1r_32x512_8  precharge 3.00 - 3.07  3.94 - 4.21  not run      1.28 - 1.40 not run
 ================================== ========= ============ ============ ============ =========== ===========
 
-The late derate is the largest slow ratio of the read times 1.05, and the early derate
-the smallest fast ratio times 0.95. The derates were first taken from the precharge
-arc by mistake (1.91 and 0.64 for the 32x256 macro, 1.48 and 0.70 for the 32x512). The
-32x256 macro's read gives 1.54 and 0.73, which its first derates cover, so they stay.
-The 32x512 macro's late derate is now 1.59. Its fast read had not finished within the
-time given to it (four hours on two threads), so its early derate stays at 0.70, which
-an earlier run of the same testbench gave from the precharge arc (2.21 to 2.34 ns). The
-10% used before any of this covered neither corner. The constraints hold one derate
-for every corner, so a macro is timed as slow as at ss for setup and as fast as at ff
-for hold wherever it is timed. The absolute figures stay the typical view's scaled by
-these ratios, and sign-off marks every path through a macro as an estimate.
+The late derate is meant to be the largest slow ratio of the read times 1.05, and the
+early derate the smallest fast ratio times 0.95. The derates in the constraints were
+taken from the precharge arc by mistake: 1.91 and 0.64 for the 32x256 macro, 1.48 and
+0.70 for the 32x512. The 32x256 macro's read gives 1.55 and 0.72, which its derates
+cover. The 32x512 macro's read gives a late derate of 1.59, so the constraints time its
+read 7% fast, about 0.04 ns on the view's 0.38 to 0.53 ns, against at least 4.4 ns of
+setup slack on those paths at ss. A layout with 1.59 (run 018) needed a 20% slew margin
+in design repair and then ended at 51.25% utilization, over the 51% that the own check
+allows, so the correction is left open. The 32x512 macro's fast read had not finished
+within the time given to it, and its early derate of 0.70 rests on the precharge arc
+of an earlier run of the same testbench (2.21 to 2.34 ns), whose files were not kept.
+The 10% used before any of this covered neither corner. The constraints hold one
+derate for every corner, so a macro is timed as slow as at ss for setup and as fast as
+at ff for hold wherever it is timed. The absolute figures stay the typical view's
+scaled by these ratios, and sign-off marks every path through a macro as an estimate.
 
-The transistor-level reads are far slower than the view: 1.78 to 2.24 ns against
-its 0.34 to 0.48 ns for the 32x256 macro at typical, 1.91 to 2.35 ns against 0.38 to
-0.53 ns for the 32x512. Sign-off times the view, so ``make sram-margins`` times every
-read path again at ss_100C_1v60 with the slowest simulated read of its macro at ss, and
-the 5% of variation, in place of the view's delay. In run 018 the least such path keeps 0.84 ns, from a column bank (3.43 ns simulated
-against 0.72 ns timed), and 1.46 ns from a 32x512 macro (the estimate memory, 3.69 ns
-against 0.63 ns). These are estimates: the
-netlists have no layout parasitics, so the real reads are slower still. The views'
-setup and hold values at the address and chip select are not derated.
+The transistor-level reads are far slower than the view: 1.78 to 2.24 ns against its
+0.34 to 0.48 ns for the 32x256 macro at typical, 1.91 to 2.35 ns against 0.38 to 0.53 ns
+for the 32x512. Sign-off times the view, so ``make sram-margins`` times every read path
+again at ss_100C_1v60 with the slowest simulated read of its macro at ss, and the 5% of
+variation, in place of the view's delay. In run 016 the least such path keeps 0.54 ns,
+from a column bank (3.43 ns simulated against 0.67 ns timed), and 1.33 ns from a 32x512
+macro (the estimate memory, 3.69 ns against 0.58 ns). These are estimates: the netlists
+have no layout parasitics, so the real reads are slower still.
+
+The view gives no precharge arc. ``dout`` changes after the rising edge that captures
+it, at least 1.23 ns later at ff with the variation (32x256, whose precharge is the
+faster one at tt and ss), while the capture
+registers' clocks arrive within 0.13 ns of the macros' clocks at ff (run 016), so the
+capture holds by more than 1 ns. No path captures ``dout`` on a falling edge or over
+more than one cycle.
+
+The views' setup and hold values at the address and chip select are not derated, and
+the simulations show the hold values to be far too small. The view gives -0.056 ns of
+hold. The bisection of the 32x256 macro's address registers (spice/sram_corners.rst,
+two rounds at tt and one at ff) needs 0.21 to 0.26 ns at tt, within 25 ps, and at
+most 0.33 ns at ff, within 222 ps. Taken at those figures, the least hold into an SRAM
+address pin (0.160 ns at tt by sign-off, run 016) would fall to about -0.1 ns, and the 0.107 ns at ff by the own extraction to between -0.06 and -0.28 ns. The 32x512
+macro's registers and the slow corner were not simulated. These are estimates without
+the macros' wires, but they stand against the view, and the block needs a hold margin
+at the SRAM inputs of at least the simulated hold less the view's, which the release
+does not have.
 
 The late kit update bans the dlygate4sd, dlymetal6s and clkdlybuf4s families and the
 drive-1 a2111oi, o2111ai and a41oi cells, and raises wire capacitance on met1 to met4.

@@ -90,7 +90,9 @@ layout parasitics)::
    setup out, simulated read    0.217  u_colbank[0].u_mem.u_macro/dout1[3] -> u_colbank[0].u_mem.port1_read_data[3]$_DFF_P_/D,
                                        32x256 read 3.759 ns simulated against 0.672 timed
 
-The script fails when a macro has no simulated figure, and was seen to fail so. The
+These figures took the precharge arc's ss delays (4.21 and 3.58 ns) for the read. With
+the read's (3.515 and 3.270 ns, records 017 and 018) the same paths keep 0.54 and
+1.33 ns. The script fails when a macro has no simulated figure, and was seen to fail so. The
 margin is thin and would shrink with the macros' wires, so it stands among the README's
 open items.
 

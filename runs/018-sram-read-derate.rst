@@ -1,5 +1,5 @@
-The 32x512 SRAMs' late derate from the read arc
-===============================================
+The 32x512 SRAMs' late derate from the read arc, tried and withdrawn
+====================================================================
 
 The derates of run 015 were read from the wrong row of the SRAM simulations. The read
 testbench measures two arcs: the read (clock fall to each ``dout`` bit that rises) and
@@ -16,11 +16,11 @@ sky130_sram_2kbyte_1rw1r_32x512_8  1.28 - 1.40   1.42 - 1.51  1.59          1.59
 ================================== ============ ============ ============ =========
 
 At ff the 32x256 read gives 0.77 to 0.80 of typical (0.73 with the variation), inside
-the early derate of 0.64, which stays. The 32x512 read at ff had not finished when the
-layout was built, so its early derate stays at 0.70. The constraints of both modes now
-give the 32x512 macro a late derate of 1.59 (commit e4eda87), and ``make sram-margins``
-times the read paths again with the read's ss figures (3.515 and 3.270 ns) in place of
-the precharge's (4.21 and 3.58 ns).
+the early derate of 0.64, which stays. The 32x512 read at ff had not finished when the layout was built, so its early
+derate stayed at 0.70. Commit e4eda87 gave the 32x512 macro a
+late derate of 1.59 in the constraints of both modes, and commit f93e55f made ``make
+sram-margins`` time the read paths again with the read's ss figures (3.515 and 3.270 ns)
+in place of the precharge's (4.21 and 3.58 ns). The second change stays.
 
 Layout faults and fixes
 -----------------------
@@ -31,12 +31,13 @@ sign-off's whole run:
 - Global routing left one met2 gcell edge a track over its 0.25 reserve, at (24, 1,287)
   um between the west edge and the estimate memory, among the channel input's nets and
   a scan enable branch, with the tracks free. A region adjustment of 0.10 over that
-  strip alone gave 66 overflowing edges along the die's edge, and was dropped. Met2 now
-  keeps 0.20 everywhere (commit b7e4e3b), which routed with no overflow.
+  strip alone gave 66 overflowing edges along the die's edge, and was dropped. Met2 at 0.20 everywhere (commit
+  b7e4e3b) routed with no overflow.
 - Sign-off's electrical check failed on one net: a ``buf_4`` driving a 450 um met4 run
   up the channel between two upper column banks to a ``buf_2`` before an address pin of
   ``u_colbank[4]``, 0.508 ns of slew where design repair had allowed 0.45 ns with its
-  10% margin. Design repair now keeps 20% (commit 1f899a1). That adds about 2,200
+  10% margin. Design repair then kept 20% (commit
+  1f899a1). That adds about 2,200
   buffers (42,766 cells against 40,529), and sign-off's slack and electrical checks
   then passed on both versions.
 
@@ -85,3 +86,22 @@ path that func times.
 With the read's ss figures in place of the view's, the least read path keeps 0.84 ns
 from a column bank (3.43 ns simulated with variation against 0.72 ns timed) and 1.46 ns
 from the estimate memory (3.69 against 0.63 ns), an estimate without the macros' wires.
+
+Release run and withdrawal
+--------------------------
+
+The release run of commit 09b1b11 (run 019), from a clean checkout with an empty build
+folder, rebuilt the frozen layout byte for byte as here, and the own utilization check
+failed on both versions::
+
+   FAIL  utilization 51.25% is outside 48.0 +- 3.0%
+   FAIL  utilization 51.26% is outside 48.0 +- 3.0%
+
+The 2,200 buffers of the 20% slew margin took the final utilization from 50.91% to
+51.25%, over the 51% that the own check allows since the outline was fixed. The
+constraints, the flow settings, the ECO's exception list and runs/signoff.csv went back
+to those of commit 1ba46f3, whose release run (017) stands as release 1.2. The 32x512
+macro's late derate stays at 1.48, 7% short of the read's ratio, and is listed as open
+in the README. A next attempt should keep the 10% slew margin and size up the drivers
+of the long channel nets before the SRAM pins, as the ECO does after its first route.
+

@@ -42,12 +42,15 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 016   3aacf4f  sign-off  6, 40,529    +0.183  0     +0.100   0     0 markers  0      SIGNOFF PASS both, --record,
                          and 40,911   and     and   and                              1.90% changed
                                       +0.200  0     +0.095
-017   1ba46f3  release   6, 40,529    +0.183  0     +0.100   0     0 markers  0      SIGNOFF PASS both, --release,
-                         and 40,911   and     and   and                              not released: derate from the
-                                      +0.200  0     +0.095                           precharge arc
+017   1ba46f3  release   6, 40,529    +0.183  0     +0.100   0     0 markers  0      release 1.2: SIGNOFF PASS
+                         and 40,911   and     and   and                              both, --release, clean
+                                      +0.200  0     +0.095                           checkout
 018   ead9b72  sign-off  6, 42,766    +0.154  0     +0.079   0     not run    0      32x512 late derate 1.59, met2
                          and 42,910   and     and   and                              0.20, slew margin 20%; figure
                                       +0.104  0     +0.085                           checks pass, --record
+019   09b1b11  release   6, 42,766    +0.154  0     +0.079   0     see record 0      own utilization check fails
+                         and 42,910   and     and   and                              (51.25%), withdrawn
+                                      +0.104  0     +0.085
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
@@ -56,7 +59,7 @@ Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorp
 009-release-1.0.rst, 010-sram-port-gates-first-layout.rst,
 011-power-recovery-signoff.rst, 012-eco-on-run-011.rst, 013-release-1.1.rst,
 014-shift-hold-by-repair.rst, 015-sram-corner-derates.rst,
-016-signoff-after-derates.rst, 017-release-candidate.rst, 018-sram-read-derate.rst. Runs
+016-signoff-after-derates.rst, 017-release-1.2.rst, 018-sram-read-derate.rst (runs 018 and 019). Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the

@@ -1,5 +1,5 @@
-Release candidate of commit 1ba46f3
-===================================
+Release 1.2
+===========
 
 A release run was made on 2026-12-25 from a clean checkout of commit 1ba46f3 with an
 empty build folder, beside the locked limits, by::
@@ -53,8 +53,15 @@ The own checks' summary lines, frozen version and then the ECO::
    ok    114 pins, 0 moved, reshaped or missing, 0 new
    except list holds the 91 moved cells
 
-This run was not released. While it ran, the table of the SRAM simulations was written
-again from the finished runs, and it showed that the derates of commit db3c340 had been
-taken from the precharge arc (next clock rise to ``dout`` falling) and not from the read
-(clock fall to ``dout`` rising). For the 32x512 macro the read's slow ratio is 1.51, so
-the late derate of 1.48 fell 7% short of 1.59. Run 018 corrects it.
+The N/A rows are the same as in release 1.1: no view is listed as rebuilt, the design
+has no hardened sub-block, the project lists no faults of its own, and the frozen
+configuration freezes nothing. Nothing is open: neither tb/pending nor signoff/pending
+exists. Not part of this run: the CI flow, which the landing runs on its own.
+
+While the run went on, the table of the SRAM simulations was written again from the
+finished runs, and it showed that the derates of commit db3c340 had been taken from the
+precharge arc (next clock rise to ``dout`` falling) and not from the read (clock fall
+to ``dout`` rising). The 32x256 macro's derates cover its read. The 32x512 macro's late
+derate of 1.48 falls 7% short of its read's 1.59. Run 018 tried the correction, and its
+layout failed the own utilization check, so this run stands as release 1.2 with that
+item open.
