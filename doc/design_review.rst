@@ -343,8 +343,9 @@ with the fix that followed.
      - The 0.70 rests on a precharge arc of an earlier run whose figures are not in the
        table, and a precharge ratio does not bound the read's.
      - low
-     - Kept for the release. The 32x512 read at ff was left running, and its ratio is
-       in spice/sram_corners.rst once it ends.
+     - Kept. The 32x512 read at ff ended after the release: 0.79 to 0.81 of
+       typical, an early derate of 0.75, which 0.70 covers. Its precharge at ff repeats
+       the earlier run's 2.21 to 2.34 ns.
      - spice/sram_corners.rst
    * - Rounding of the kept derates
      - The 32x256 read gives 1.547 and 0.727, which round in the safe direction to 1.55
