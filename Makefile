@@ -231,13 +231,17 @@ clock-report: final
 # worst setup and hold at the SRAM pins and the port clock gates' enables, from the
 # final database and the flow's extraction, in func mode at both corners
 # At the slow corner the read paths are timed again with the slowest simulated
-# read of each macro at ss (spice/sram_corners.rst) and the late variation.
+# read of each macro at ss (spice/sram_corners.rst) and the late variation, and
+# at the fast corner each read capture holds past the fastest simulated
+# precharge at ff with the early variation. A negative margin fails.
 SRAM_OUT := $(BUILD)/sram_margins
 SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 3.515 sky130_sram_1kbyte_1rw1r_32x256_8 3.270
+SRAM_FF_PRECHARGE := sky130_sram_2kbyte_1rw1r_32x512_8 2.214 sky130_sram_1kbyte_1rw1r_32x256_8 1.293
 sram-margins: final
 	rm -rf $(SRAM_OUT) && mkdir -p $(SRAM_OUT)
 	for corner in $(TIMING_CORNERS); do \
 	  SRAM_SIMULATED_READ="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_READ)')" SRAM_READ_VARIATION=1.05 \
+	  SRAM_SIMULATED_PRECHARGE="$$([ $$corner = ff_n40C_1v95 ] && echo '$(SRAM_FF_PRECHARGE)')" SRAM_PRECHARGE_VARIATION=0.95 \
 	  ODB=$(RESULTS)/6_final.odb MODE=func SDC=constraints/func.sdc $(call corner_env,$$corner) \
 	  SPEF=$(FINAL_OUT)/timing_func_$$corner.spef REPORT=$(SRAM_OUT)/func_$$corner.txt \
 	  $(call run_pnr,scripts/sram_margins.tcl) > $(SRAM_OUT)/func_$$corner.log 2>&1 \

@@ -108,6 +108,62 @@ if {[info exists ::env(SRAM_SIMULATED_READ)] && $::env(SRAM_SIMULATED_READ) ne "
     }
 }
 
+# The view gives no precharge arc: dout falls only after the next rising edge,
+# once the bit lines precharge, so the register that captured the read must
+# hold past that edge. The timer checks that hold against the falling edge and
+# misses it. Each capture is checked here with the fastest simulated precharge
+# at this corner, taken with the early on-chip variation, from the earliest
+# rising edge at the macro's clock pin, against the capture register's latest
+# clock and its hold requirement from the timer.
+set precharged {}
+if {[info exists ::env(SRAM_SIMULATED_PRECHARGE)] && $::env(SRAM_SIMULATED_PRECHARGE) ne ""} {
+    set variation $::env(SRAM_PRECHARGE_VARIATION)
+    set period [get_property [get_clocks core_clk] period]
+    foreach pin $outputs {
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {![dict exists $::env(SRAM_SIMULATED_PRECHARGE) $master]} {
+            fail "no simulated precharge for $master"
+        }
+        set precharge [expr {[dict get $::env(SRAM_SIMULATED_PRECHARGE) $master] * $variation}]
+        set clock [get_pins "[get_full_name $inst]/clk[string index [get_property $pin lib_pin_name] 4]"]
+        set edge_at_macro [get_property $clock arrival_min_rise]
+        if {$edge_at_macro eq ""} {
+            fail "[get_full_name $clock] has no clock arrival"
+        }
+        set paths [find_timing_paths -from $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $paths]} continue
+        set path [lindex $paths 0]
+        # the data path from dout to the register, without the view's read
+        set launch [get_property $pin arrival_min_rise]
+        set other [get_property $pin arrival_min_fall]
+        if {$other ne "" && ($launch eq "" || $other < $launch)} {
+            set launch $other
+        }
+        set wire [expr {[get_property $path arrival] - $launch}]
+        set capture_pin [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] \
+            -filter "direction == input && is_clock"]
+        set capture [get_property $capture_pin arrival_max_rise]
+        if {$capture eq ""} {
+            fail "[get_full_name $capture_pin] has no clock arrival"
+        }
+        # the timer's requirement, less the capture clock, is the hold time and
+        # the uncertainty, counted from the capture edge that it chose
+        set hold [expr {[get_property $path required] - $capture}]
+        while {$hold > $period / 2} {
+            set hold [expr {$hold - $period}]
+        }
+        set slack [expr {$edge_at_macro + $precharge + $wire - $capture - $hold}]
+        if {![dict exists $precharged $master] || $slack < [lindex [dict get $precharged $master] 0]} {
+            dict set precharged $master [list $slack [get_full_name $pin] \
+                [get_full_name [get_property $path endpoint]] $precharge [expr {$capture - $edge_at_macro}]]
+        }
+    }
+    if {[dict size $precharged] == 0} {
+        fail "no read capture was checked against the precharge"
+    }
+}
+
 set file [open $::env(REPORT) w]
 puts $file "SRAM margins in ns, derates included: $::env(MODE) mode, $::env(CORNER), [llength $gates] port clock gates"
 foreach row $rows {
@@ -119,4 +175,27 @@ dict for {master row} $rebased {
     puts $file [format "%-30s %8.3f  %s -> %s, %s read %.3f ns simulated against %.3f timed (estimate)" \
         "setup out, simulated read" $slack $from $to $master $read $timed]
 }
+dict for {master row} $precharged {
+    lassign $row slack from to precharge skew
+    puts $file [format "%-30s %8.3f  %s -> %s, %s precharge %.3f ns simulated, capture clock %.3f ns after the macro's (estimate)" \
+        "hold past the precharge" $slack $from $to $master $precharge $skew]
+}
 close $file
+
+# every margin, the estimates included, must be positive
+set negative {}
+foreach row $rows {
+    if {[lindex $row 1] < 0} {
+        lappend negative [lindex $row 0]
+    }
+}
+foreach {table label} [list $rebased "setup out, simulated read" $precharged "hold past the precharge"] {
+    dict for {master row} $table {
+        if {[lindex $row 0] < 0} {
+            lappend negative "$label ($master)"
+        }
+    }
+}
+if {[llength $negative]} {
+    fail "negative margin: [join $negative {, }]"
+}
