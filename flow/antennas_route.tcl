@@ -1,3 +1,7 @@
+# Nets that the routed extraction puts over the slew limit's margin first.
+source [file join [file dirname [info script]] route_slew.tcl]
+route_slew_repair
+
 # Antenna violations that the router's metal bridges leave get diodes only,
 # then the touched nets are routed again. A load gate with an open output,
 # which the router would otherwise add, has no place in the netlist.

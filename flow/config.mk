@@ -76,6 +76,16 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# SRAM clock gates take their clock this far ahead of their leaf, at the slow
+# corner, through a small buffer on the upper net and larger ones every
+# SRAM_CLOCK_SEGMENT um on the way to the gate, each taken as SRAM_CLOCK_STAGE
+# ns of the advance (sram_clock.tcl)
+export SRAM_CLOCK_ADVANCE = 1.2
+export SRAM_CLOCK_TAP_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export SRAM_CLOCK_SEGMENT = 500
+export SRAM_CLOCK_STAGE = 0.15
+export SRAM_CLOCK_TOP_LEVELS = 1
 
 # repair, at both corners
 # Hold is repaired with 0.1 ns in hand, which the extracted wires of the fast
@@ -87,6 +97,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # derates came out of extraction at up to 0.512 ns, and a scan enable tree buffer's
 # input at 0.513 ns by sign-off's.
 export SLEW_MARGIN = 10
+# After detailed routing the drivers of nets that the slow corner's extraction
+# puts over this slew are sized up, and their nets routed again (route_slew.tcl)
+export ROUTE_SLEW_LIMIT = 0.48
+export ROUTE_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

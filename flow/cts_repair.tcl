@@ -75,6 +75,9 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_clock_advance $::env(SRAM_CLOCK_ADVANCE)
+estimate_parasitics -placement
 source [file join [file dirname [info script]] shift_mode.tcl]
 add_shift_mode -placement
 

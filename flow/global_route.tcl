@@ -13,9 +13,15 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 # met3, which holds no standard-cell pins and only the SRAMs' side address pins,
 # keeps nothing. The netlist timed with the SRAMs' corner derates left one met2
 # edge at 0.30 a track over, near (1,085, 1,400) um among 17 signal nets and a
-# scan enable branch, again with its tracks free, so met2 keeps 0.25.
+# scan enable branch, again with its tracks free, so met2 kept 0.25. With the
+# 32x512 macros' late derate at 1.59 one vertical edge went a track over at
+# 0.25, near (24 to 48, 1,290) um between the west edge and the estimate
+# memory, among the channel input's nets, a scan enable branch and the
+# estimate memory's gated clock, its tracks free once more, so met2 keeps 0.20.
+# A region adjustment of that strip alone overflowed 66 edges along the die's
+# edge.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.10
