@@ -237,11 +237,16 @@ clock-report: final
 SRAM_OUT := $(BUILD)/sram_margins
 SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 3.515 sky130_sram_1kbyte_1rw1r_32x256_8 3.270
 SRAM_FF_PRECHARGE := sky130_sram_2kbyte_1rw1r_32x512_8 2.214 sky130_sram_1kbyte_1rw1r_32x256_8 1.293
+# At ss the port 0 chip select of the 32x256 macro needs up to 1.000 ns of hold,
+# which the constraints' 0.44 ns of uncertainty at the SRAM clock pins covers
+# only with 0.67 ns more slack (1.000 + 0.056 + 0.05 - 0.44).
+SRAM_SS_HOLD_NEED := 0.67
 sram-margins: final
 	rm -rf $(SRAM_OUT) && mkdir -p $(SRAM_OUT)
 	for corner in $(TIMING_CORNERS); do \
 	  SRAM_SIMULATED_READ="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_READ)')" SRAM_READ_VARIATION=1.05 \
 	  SRAM_SIMULATED_PRECHARGE="$$([ $$corner = ff_n40C_1v95 ] && echo '$(SRAM_FF_PRECHARGE)')" SRAM_PRECHARGE_VARIATION=0.95 \
+	  SRAM_HOLD_NEED="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_HOLD_NEED)')" \
 	  ODB=$(RESULTS)/6_final.odb MODE=func SDC=constraints/func.sdc $(call corner_env,$$corner) \
 	  SPEF=$(FINAL_OUT)/timing_func_$$corner.spef REPORT=$(SRAM_OUT)/func_$$corner.txt \
 	  $(call run_pnr,scripts/sram_margins.tcl) > $(SRAM_OUT)/func_$$corner.log 2>&1 \

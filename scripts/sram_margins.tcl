@@ -182,11 +182,15 @@ dict for {master row} $precharged {
 }
 close $file
 
-# every margin, the estimates included, must be positive
+# every margin, the estimates included, must be positive, and hold into the
+# SRAM inputs must keep SRAM_HOLD_NEED ns where the constraints' uncertainty
+# falls short of the simulated hold at this corner
+set need [expr {[info exists ::env(SRAM_HOLD_NEED)] && $::env(SRAM_HOLD_NEED) ne "" ? $::env(SRAM_HOLD_NEED) : 0}]
 set negative {}
 foreach row $rows {
-    if {[lindex $row 1] < 0} {
-        lappend negative [lindex $row 0]
+    set bar [expr {[lindex $row 0] eq "hold into SRAM inputs" ? $need : 0}]
+    if {[lindex $row 1] < $bar} {
+        lappend negative "[lindex $row 0] (under $bar ns)"
     }
 }
 foreach {table label} [list $rebased "setup out, simulated read" $precharged "hold past the precharge"] {
