@@ -33,97 +33,90 @@ rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.ca
 start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
-    "_4648_",
-    "_5323_",
-    "load_slew68482",
-    "load_slew68486",
-    "load_slew68507",
-    "load_slew68533",
-    "load_slew68554",
-    "load_slew68633",
-    "load_slew68640",
-    "load_slew68676",
-    "load_slew68971",
-    "load_slew69039",
-    "load_slew69040",
-    "load_slew69068",
-    "load_slew69094",
-    "load_slew69133",
-    "load_slew69157",
-    "load_slew69164",
-    "load_slew69170",
-    "load_slew69193",
-    "load_slew69202",
-    "load_slew69207",
-    "load_slew69243",
-    "load_slew69274",
-    "load_slew69392",
-    "load_slew69397",
-    "load_slew69424",
-    "load_slew69437",
-    "load_slew69654",
-    "load_slew69747",
-    "load_slew69759",
-    "load_slew69760",
-    "load_slew69765",
-    "load_slew70035",
-    "load_slew70186",
-    "load_slew70288",
-    "load_slew70482",
-    "load_slew70573",
-    "load_slew70627",
-    "load_slew70726",
-    "load_slew70728",
-    "load_slew70742",
-    "load_slew70759",
-    "load_slew70799",
-    "load_slew70873",
-    "load_slew70965",
-    "load_slew71103",
-    "load_slew71139",
-    "load_slew71303",
-    "load_slew71325",
-    "load_slew71425",
-    "load_slew71463",
-    "load_slew71614",
-    "load_slew71725",
-    "load_slew71787",
-    "load_slew71955",
-    "load_slew71960",
-    "load_slew72146",
-    "load_slew72217",
-    "load_slew72383",
-    "load_slew72726",
-    "load_slew72945",
-    "load_slew72970",
-    "load_slew73127",
-    "load_slew73182",
-    "load_slew73323",
-    "load_slew73780",
-    "load_slew73781",
-    "load_slew73787",
-    "load_slew73793",
-    "load_slew73828",
-    "load_slew73937",
-    "u_colbank[3].u_mem.port0_write_data_q[27]$_DFF_P_",
-    "u_colbank[4].u_mem.port0_read_data[21]$_DFF_P_",
-    "u_conv._3568_",
-    "u_conv._3817_",
-    "u_conv._4202_",
-    "u_conv._4203_",
-    "u_conv._4385_",
-    "u_conv._4856_",
-    "u_conv._4870_",
-    "u_conv._4884_",
-    "u_conv.code_scram[14]$_DFF_P_",
-    "u_conv.code_scram[19]$_DFF_P_",
-    "u_lane[0].u_mac._2739_",
+    "load_slew76923",
+    "load_slew76940",
+    "load_slew76981",
+    "load_slew77012",
+    "load_slew77563",
+    "load_slew77586",
+    "load_slew77605",
+    "load_slew77796",
+    "load_slew77797",
+    "load_slew77848",
+    "load_slew77852",
+    "load_slew78171",
+    "load_slew78178",
+    "load_slew78335",
+    "load_slew78490",
+    "load_slew78703",
+    "load_slew78713",
+    "load_slew78792",
+    "load_slew78931",
+    "load_slew79035",
+    "load_slew79110",
+    "load_slew79205",
+    "load_slew79256",
+    "load_slew79270",
+    "load_slew79272",
+    "load_slew79326",
+    "load_slew79377",
+    "load_slew79398",
+    "load_slew79414",
+    "load_slew79493",
+    "load_slew79668",
+    "load_slew79852",
+    "load_slew80137",
+    "load_slew80139",
+    "load_slew80140",
+    "load_slew80215",
+    "load_slew80223",
+    "load_slew80301",
+    "load_slew81433",
+    "load_slew81453",
+    "load_slew81501",
+    "load_slew81534",
+    "load_slew81574",
+    "load_slew81601",
+    "load_slew81605",
+    "load_slew81671",
+    "load_slew81847",
+    "load_slew82355",
+    "load_slew83084",
+    "load_slew83103",
+    "load_slew83114",
+    "max_cap78690",
+    "u_band._1871_",
+    "u_band._2443_",
+    "u_chest.write_data_q[13]$_DFF_P_",
+    "u_chest.write_data_q[15]$_DFF_P_",
+    "u_colbank[4].u_mem.port0_write_data_q[14]$_DFF_P_",
+    "u_colbank[5].u_mem.port0_write_data_q[15]$_DFF_P_",
+    "u_colbank[5].u_mem.port0_write_data_q[31]$_DFF_P_",
+    "u_conv._3520_",
+    "u_conv._3855_",
+    "u_conv._3909_",
+    "u_conv._4413_",
+    "u_conv.code_scram[1]$_DFF_P_",
+    "u_conv.p0_reach[11]$_DFFE_PP0P_",
+    "u_lane[0].u_mac._2426_",
     "u_lane[0].u_mac._2874_",
-    "u_lane[0].u_mac._3382_",
-    "u_lane[2].u_mac._2086_",
-    "u_lane[3].u_mac._2115_",
-    "u_lane[3].u_mac._2753_",
-    "u_lane[3].u_mac._2794_",
+    "u_lane[1].u_mac._2240_",
+    "u_lane[1].u_mac._2754_",
+    "u_lane[1].u_mac._3161_",
+    "u_lane[2].u_mac._2124_",
+    "u_lane[2].u_mac._2764_",
+    "u_lane[2].u_mac.own_q[14]$_DFF_P_",
+    "u_lane[3].u_mac._2360_",
+    "u_lane[3].u_mac._2410_",
+    "u_lane[3].u_mac._2418_",
+    "u_lane[3].u_mac._2449_",
+    "u_lane[5].u_mac._2238_",
+    "u_lane[5].u_mac._2389_",
+    "u_lane[5].u_mac._2905_",
+    "u_regs._0894_",
+    "u_seq._1125_",
+    "u_stager._1404_",
+    "u_stager._2328_",
 ]
 reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
 
