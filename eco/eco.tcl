@@ -166,6 +166,36 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 utl::info ECO 4 "[llength $freed] dont_touch nets and cells freed for slew repair"
+
+# Design repair leaves clock nets alone. The SRAM port gates' early clock
+# branches (flow/sram_clock.tcl) start with a clkbuf_4 on an upper net of the
+# tree, which drives up to 500 um to the branch's first repeater; under the
+# update's wire capacitance sign-off read 0.548 ns of slew there, so each of
+# those buffers becomes a clkbuf_8.
+# Those larger inputs, with the update's wire capacitance, took the slew on the
+# upper net that nine of the branches start from to 0.551 ns, so the driver of
+# each such net becomes the largest cell of its kind.
+set taps 0
+set uppers {}
+foreach inst [$block getInsts] {
+    if {![string match *_early* [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_4"} continue
+    replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_8
+    incr taps
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $uppers [$iterm getInst]] < 0} {
+            lappend uppers [$iterm getInst]
+        }
+    }
+}
+set upsized 0
+foreach driver $uppers {
+    if {![regexp {^(sky130_fd_sc_hd__clk(buf|inv)_)(\d+)$} [[$driver getMaster] getName] -> family kind drive]} continue
+    if {$drive < 16} {
+        replace_cell [$driver getName] ${family}16
+        incr upsized
+    }
+}
+utl::info ECO 10 "$taps buffers at the start of the early SRAM clock branches and $upsized drivers of their upper nets sized up"
 # Rerouted nets come out longer than the repair estimates them: an SRAM output net
 # of 25.3 fF before the repair reached 28.85 fF against its 27.56 fF limit, so
 # capacitance keeps 15% in hand. The buf_1 then put on that net reached a 0.553 ns

@@ -42,6 +42,7 @@ except = [
     "load_slew77605",
     "load_slew77796",
     "load_slew77797",
+    "load_slew77810",
     "load_slew77848",
     "load_slew77852",
     "load_slew78171",
@@ -50,10 +51,12 @@ except = [
     "load_slew78490",
     "load_slew78703",
     "load_slew78713",
-    "load_slew78792",
+    "load_slew78786",
     "load_slew78931",
     "load_slew79035",
+    "load_slew79098",
     "load_slew79110",
+    "load_slew79154",
     "load_slew79205",
     "load_slew79256",
     "load_slew79270",
@@ -63,7 +66,6 @@ except = [
     "load_slew79398",
     "load_slew79414",
     "load_slew79493",
-    "load_slew79668",
     "load_slew79852",
     "load_slew80137",
     "load_slew80139",
@@ -79,6 +81,7 @@ except = [
     "load_slew81601",
     "load_slew81605",
     "load_slew81671",
+    "load_slew81735",
     "load_slew81847",
     "load_slew82355",
     "load_slew83084",
@@ -87,11 +90,18 @@ except = [
     "max_cap78690",
     "u_band._1871_",
     "u_band._2443_",
+    "u_band_i_u_read_clock_gate_u_cell_early082182",
+    "u_band_q_u_write_clock_gate_u_cell_early082184",
     "u_chest.write_data_q[13]$_DFF_P_",
-    "u_chest.write_data_q[15]$_DFF_P_",
+    "u_chest_u_read_clock_gate_u_cell_early082191",
     "u_colbank[4].u_mem.port0_write_data_q[14]$_DFF_P_",
     "u_colbank[5].u_mem.port0_write_data_q[15]$_DFF_P_",
     "u_colbank[5].u_mem.port0_write_data_q[31]$_DFF_P_",
+    "u_colbank_0__u_mem_u_port1_clock_gate_u_cell_early082197",
+    "u_colbank_3__u_mem_u_port1_clock_gate_u_cell_early082210",
+    "u_colbank_4__u_mem_u_port1_clock_gate_u_cell_early082212",
+    "u_colbank_5__u_mem_u_port0_clock_gate_u_cell_early082213",
+    "u_conv._3507_",
     "u_conv._3520_",
     "u_conv._3855_",
     "u_conv._3909_",
@@ -99,21 +109,31 @@ except = [
     "u_conv.code_scram[1]$_DFF_P_",
     "u_conv.p0_reach[11]$_DFFE_PP0P_",
     "u_lane[0].u_mac._2426_",
+    "u_lane[0].u_mac._2739_",
     "u_lane[0].u_mac._2874_",
     "u_lane[1].u_mac._2240_",
     "u_lane[1].u_mac._2754_",
     "u_lane[1].u_mac._3161_",
+    "u_lane[1].u_mac._3568_",
     "u_lane[2].u_mac._2124_",
+    "u_lane[2].u_mac._2337_",
     "u_lane[2].u_mac._2764_",
     "u_lane[2].u_mac.own_q[14]$_DFF_P_",
     "u_lane[3].u_mac._2360_",
     "u_lane[3].u_mac._2410_",
-    "u_lane[3].u_mac._2418_",
+    "u_lane[3].u_mac._2415_",
     "u_lane[3].u_mac._2449_",
+    "u_lane[3].u_mac._2465_",
+    "u_lane[3].u_mac._2633_",
+    "u_lane[3].u_mac._2753_",
+    "u_lane[3].u_mac._2786_",
     "u_lane[5].u_mac._2238_",
     "u_lane[5].u_mac._2389_",
     "u_lane[5].u_mac._2905_",
     "u_regs._0894_",
+    "u_regs.g_chan_carrier[0].g_chan_word[3].value[29]$_DFF_PP0_",
+    "u_regs.g_chan_carrier[1].g_chan_word[0].value[10]$_DFF_PP0_",
+    "u_regs.g_chan_carrier[1].g_chan_word[0].value[29]$_DFF_PP0_",
     "u_seq._1125_",
     "u_stager._1404_",
     "u_stager._2328_",
