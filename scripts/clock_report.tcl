@@ -244,7 +244,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-row "SRAM clock pins" core_clk [arrivals $sram_pins] $core_mean
+set sram_mean [row "SRAM clock pins" core_clk [arrivals $sram_pins] $core_mean]
 
 # tree table
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -278,8 +278,10 @@ set file [open $::env(REPORT) w]
 puts $file "late clock arrival in ns, derates included: $::env(MODE) mode, $::env(CORNER), $parasitics parasitics"
 puts $file [format "%-22s %-9s %5s %8s %8s %8s %8s %9s" group clock pins min mean max spread from_mean]
 puts $file [join $::rows "\n"]
-puts $file [format "SRAM pins are held to the mean of all core_clk registers; port registers lie %+.3f ns from it" \
-    [expr {$port_mean - $core_mean}]]
+# The SRAM port clocks are taken early on purpose (flow/sram_clock.tcl), so
+# both groups are given against the mean of all core_clk registers.
+puts $file [format "from the mean of all core_clk registers: port registers %+.3f ns, SRAM clock pins %+.3f ns" \
+    [expr {$port_mean - $core_mean}] [expr {$sram_mean - $core_mean}]]
 
 puts $file ""
 puts $file "clock tree from port to sinks: late arrival in ns, wire in um, net capacitance of pins and wires in pF"
