@@ -51,6 +51,16 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 019   09b1b11  release   6, 42,766    +0.154  0     +0.079   0     see record 0      own utilization check fails
                          and 42,910   and     and   and                              (51.25%), withdrawn
                                       +0.104  0     +0.085
+020   06092a6, glob. rt. 6, 40,704    +0.201  0     +0.084   0     not run    0      SRAM hold uncertainty 0.44 ns,
+      6795de0  to sign-  (last of                                                    early SRAM clocks; 14 variants,
+               off       14)                                                         the last passes sign-off's
+                         figure                                                      figure checks, 50.92%
+021   968b9f3  sign-off  6, 40,704    +0.201  0     +0.084   0     0 markers  0      frozen SIGNOFF PASS, --record;
+                                                                                     ECO failed electrical (early
+                                                                                     branches at 0.548 ns), stopped
+022   7a9c310  ECO       6, 41,093    +0.204  0     +0.097   0     not run    0      ECO sizes the early branches;
+                                                                                     figure checks and goals pass,
+                                                                                     --record, 1.94% changed
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
@@ -59,7 +69,8 @@ Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorp
 009-release-1.0.rst, 010-sram-port-gates-first-layout.rst,
 011-power-recovery-signoff.rst, 012-eco-on-run-011.rst, 013-release-1.1.rst,
 014-shift-hold-by-repair.rst, 015-sram-corner-derates.rst,
-016-signoff-after-derates.rst, 017-release-1.2.rst, 018-sram-read-derate.rst (runs 018 and 019). Runs
+016-signoff-after-derates.rst, 017-release-1.2.rst, 018-sram-read-derate.rst (runs 018 and 019),
+020-sram-early-clocks.rst, 021-signoff-early-clocks.rst (runs 021 and 022). Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
