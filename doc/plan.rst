@@ -741,14 +741,35 @@ after an access starts nothing, and its output holds the last read, which nothin
 samples then.
 
 The gate and the buffer at the pin lie between the tree and the macro's clock pin. The
-tree builder balanced the macro pin itself, their delay included, against the
-registers: in run 011 the SRAM clock pins' mean arrival is 0.05 ns after the
-registers' mean at ss and equal to it at ff. The port 0 address and data registers load
-behind a gate of their own, so both ends of those paths pass one gate. The chip selects,
-the read addresses and the band's stage A stay on the free clock, so their hold at the
-macro pins rests on that balance. The least hold margin at a macro pin is 0.093 ns at
-ff in run 011, into a bank's port 1 address (0.10 ns in release 1.0), and it rests on
-the macros' typical-only views.
+tree builder balances the macro pin itself, their delay included, against the
+registers. Up to release 1.2 the SRAMs were clocked so: in run 016 the SRAM clock pins
+arrived within 0.13 ns of the registers at ff, and hold at the macro pins rested on
+that balance and on the view's hold.
+
+Since release 1.3 the ports are clocked early. After the tree is built,
+flow/sram_clock.tcl walks up from each of the 18 port clock gates through the tree's
+buffers and pairs of inverters, and moves the gate's clock pin to the lowest net of
+the same polarity whose arrival at ss is 1.2 ns ahead of the gate's, counting 0.15 ns
+for each buffer on the way; the root net itself is left alone, and where no net gives
+1.2 ns the one that gives most is taken. The gate hangs on a clkbuf_4 beside that net's
+sink nearest to the gate, where the net's wire already runs, and on clkbuf_16 repeaters
+every 500 um from there to the gate, so the upper net takes one small load more. Nine
+gates take the tree's first level and nine its third. In run 021 the SRAM clock pins
+arrive 2.72 to 3.63 ns after the clock port at ss, 3.08 ns on average against the
+registers' 4.08 ns, and 0.41 ns early on average at ff.
+
+Hold into the macro pins gains that, which the simulated hold of the macros' input
+registers needs (section Sizes and margins), and so does the half-cycle read: the
+simulated read at ss keeps 1.62 ns where it kept 0.54 ns. Setup into the macro pins
+loses it and keeps 8.46 ns at ss, and the enables of the port gates keep 8.47 ns. The one
+path that the view does not show, the capture's hold past the precharge after the next
+rising edge, keeps 0.66 ns at ff (``make sram-margins``). The early branches added 39
+clock buffers and about 1.9 mW at the workload (75.16 mW in run 021 against 73.24 mW
+in run 016).
+
+Direct taps of the upper nets, or a single wire from their drivers, broke the clock
+slew limit or loaded the tree so that hold between registers failed; run 020 gives the
+variants tried.
 
 Clock tree
 ~~~~~~~~~~
@@ -837,17 +858,15 @@ sky130_sram_2kbyte_1rw1r_32x512_8  read      1.91 - 2.35  2.72 - 3.52  1.52 - 1.
 sky130_sram_2kbyte_1rw1r_32x512_8  precharge 3.00 - 3.07  3.94 - 4.21  2.21 - 2.34  1.28 - 1.40 0.74 - 0.76
 ================================== ========= ============ ============ ============ =========== ===========
 
-The late derate is meant to be the largest slow ratio of the read times 1.05, and the
-early derate the smallest fast ratio times 0.95. The derates in the constraints were
-taken from the precharge arc by mistake: 1.91 and 0.64 for the 32x256 macro, 1.48 and
-0.70 for the 32x512. The 32x256 macro's read gives 1.55 and 0.72, which its derates
-cover. The 32x512 macro's read gives a late derate of 1.59, so the constraints time its
-read 7% fast, about 0.04 ns on the view's 0.38 to 0.53 ns, against at least 4.4 ns of
-setup slack on those paths at ss. A layout with 1.59 (run 018) needed a 20% slew margin
-in design repair and then ended at 51.25% utilization, over the 51% that the own check
-allows, so the correction is left open. The 32x512 macro's read at ff, which ended
-after the release, gives an early derate of 0.75, which its 0.70 covers.
-The 10% used before any of this covered neither corner. The constraints hold one
+The late derate is the largest slow ratio of the read times 1.05, and the early derate
+the smallest fast ratio times 0.95. Release 1.2 took them from the precharge arc by
+mistake: 1.91 and 0.64 for the 32x256 macro, 1.48 and 0.70 for the 32x512. The 32x256
+macro's read gives 1.55 and 0.72, which its derates cover, and they stay. The 32x512
+macro's read gives 1.59 and 0.75: its late derate is 1.59 since release 1.3, and its
+early derate of 0.70 covers 0.75. A first layout with 1.59 (run 018) needed a 20% slew
+margin in design repair and ended over the own utilization check; release 1.3 keeps
+the 10% margin and mends the routed layout's few nets over 0.48 ns by sizing their
+drivers (flow/route_slew.tcl). The 10% used before any of this covered neither corner. The constraints hold one
 derate for every corner, so a macro is timed as slow as at ss for setup and as fast as
 at ff for hold wherever it is timed. The absolute figures stay the typical view's
 scaled by these ratios, and sign-off marks every path through a macro as an estimate.
@@ -856,28 +875,46 @@ The transistor-level reads are far slower than the view: 1.78 to 2.24 ns against
 0.34 to 0.48 ns for the 32x256 macro at typical, 1.91 to 2.35 ns against 0.38 to 0.53 ns
 for the 32x512. Sign-off times the view, so ``make sram-margins`` times every read path
 again at ss_100C_1v60 with the slowest simulated read of its macro at ss, and the 5% of
-variation, in place of the view's delay. In run 016 the least such path keeps 0.54 ns,
-from a column bank (3.43 ns simulated against 0.67 ns timed), and 1.33 ns from a 32x512
-macro (the estimate memory, 3.69 ns against 0.58 ns). These are estimates: the netlists
-have no layout parasitics, so the real reads are slower still.
+variation, in place of the view's delay. In run 016 (release 1.2) the least such path
+kept 0.54 ns, from a column bank, and 1.33 ns from a 32x512 macro. With the SRAM ports
+clocked early (section SRAM port clocks), run 021 keeps 1.62 ns from a column bank
+(3.43 ns simulated against 0.73 ns timed) and 1.87 ns from a 32x512 macro (3.69 ns
+against 0.68 ns). These are estimates: the netlists have no layout parasitics, so the
+real reads are slower still.
 
 The view gives no precharge arc. ``dout`` changes after the rising edge that captures
 it, at least 1.23 ns later at ff with the variation (32x256, whose precharge is the
-faster one at tt and ss), while the capture
-registers' clocks arrive within 0.13 ns of the macros' clocks at ff (run 016), so the
-capture holds by more than 1 ns. No path captures ``dout`` on a falling edge or over
-more than one cycle.
+faster one at tt and ss). In release 1.2 the capture registers' clocks arrived within
+0.13 ns of the macros' clocks at ff, so the capture held by more than 1 ns; with the
+early SRAM clocks the least margin is 0.66 ns (run 021). No path captures ``dout`` on a
+falling edge or over more than one cycle. ``make sram-margins``
+checks this hold on every read capture at ff, with the fastest simulated precharge of
+each macro at ff times 0.95, from the earliest rising edge at the macro's clock pin
+against the capture register's latest clock and hold, and fails on a negative margin
+(runs/020-sram-early-clocks.rst).
 
 The views' setup and hold values at the address and chip select are not derated, and
 the simulations show the hold values to be far too small. The view gives -0.056 ns of
-hold. The bisection of the 32x256 macro's address registers (spice/sram_corners.rst,
-two rounds at tt and one at ff) needs 0.21 to 0.26 ns at tt, within 25 ps, and at
-most 0.33 ns at ff, within 222 ps. Taken at those figures, the least hold into an SRAM
-address pin (0.160 ns at tt by sign-off, run 016) would fall to about -0.1 ns, and the 0.107 ns at ff by the own extraction to between -0.06 and -0.28 ns. The 32x512
-macro's registers and the slow corner were not simulated. These are estimates without
-the macros' wires, but they stand against the view, and the block needs a hold margin
-at the SRAM inputs of at least the simulated hold less the view's, which the release
-does not have.
+hold. The bisection of the 32x256 macro's input registers (spice/sram_corners.rst,
+three rounds at each corner) needs, at the address registers, 0.196 to 0.243 ns at tt,
+0.273 to 0.336 ns at ss and 0.161 to 0.210 ns at ff, within 25 ps. At the chip select
+it needs 0.210 to 0.259 ns at tt, at most 0.333 ns at ff (within 222 ps), 0.284 ns at ss
+on port 1, and between 0.333 and 1.000 ns at ss on port 0. The 32x512 macro's registers,
+whose capture takes over four hours a round, were not simulated; they are the same
+cells. These are estimates without the macros' wires, but they stand against the view.
+
+Since release 1.3 both modes' constraints check hold at the SRAM clock pins with 0.44 ns
+of uncertainty in place of 0.05 ns: the simulated hold at ff and tt, at most 0.333 ns,
+less the view's, plus the 0.05 ns of the other registers. At ss the port 0 chip select
+may need up to 1.0 ns, which that does not cover, so ``make sram-margins`` fails unless
+hold into the SRAM inputs keeps 0.67 ns more at ss. Release 1.2 had neither: taken at
+the simulated figures, its least hold into an SRAM address pin was about -0.06 ns at
+ff, and into a port 0 chip select at ss possibly -0.4 ns.
+
+With the uncertainty alone the hold repairs took 2,238 buffers and 51.06% of the core,
+over the own check's 51% (run 020). The SRAM ports are clocked early instead (section
+SRAM port clocks): on the layout of run 021 hold into the SRAM pins keeps 0.071 ns at ff
+with the 0.44 ns, and 0.831 ns at ss, with 697 hold buffers in the whole block.
 
 The late kit update bans the dlygate4sd, dlymetal6s and clkdlybuf4s families and the
 drive-1 a2111oi, o2111ai and a41oi cells, and raises wire capacitance on met1 to met4.
