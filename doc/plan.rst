@@ -487,7 +487,7 @@ meet it together. Before the chain described here, the ring registers' mean cloc
 arrival is 1.48 ns at the slow corner against 3.62 ns for the core registers (about 0.6
 ns apart at the fast corner). The flow therefore puts clkbuf_2 cells ahead of the ring
 tree's root, one at a time, until one more would take the ring registers' mean arrival
-past the core registers' at the slow corner. Run 016 took 13 buffers, about 0.16 ns each, and ended 0.05 ns short of the core tree on the flow's placement estimate. Padding
+past the core registers' at the slow corner. Run 016 took 13 buffers, about 0.16 ns each, and ended 0.05 ns short of the core tree on the flow's placement estimate; run 021 took 12 and ended 0.06 ns short. Padding
 the held write bits and the acknowledge by the whole gap would take hundreds of buffers.
 What the chain leaves comes from the spread of each tree and from on-chip variation,
 since the two trees share no clock path. The hold repairs after the tree, after global
@@ -497,7 +497,7 @@ constraints, and pad what the chain leaves short to the margin that each repair 
 
 These checks are pessimistic. With ``scan_en`` high, a scan flip-flop captures its scan
 input, not ``D``, but the cell's hold check on ``D`` has no condition on the scan
-enable, so the timing tools check it in shift as well. The repair meets it with about 130 hold buffers that lie on no path that func times (run 016). The alternative, hold
+enable, so the timing tools check it in shift as well. The repair meets it with about 130 hold buffers that lie on no path that func times (run 016; 105 in run 021). The alternative, hold
 made false between the clocks at the named crossing flip-flops' ``D`` pins in shift,
 would need its own proof and is not used.
 
