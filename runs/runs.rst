@@ -61,6 +61,9 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 022   7a9c310  ECO       6, 41,093    +0.204  0     +0.097   0     not run    0      ECO sizes the early branches;
                                                                                      figure checks and goals pass,
                                                                                      --record, 1.94% changed
+023   6142cfb  release   6, 40,704    +0.201  0     +0.084   0     0 markers  0      release 1.3: SIGNOFF PASS
+                         and 41,093   and     and   and                              both, --release, clean
+                                      +0.204  0     +0.097                           checkout
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
@@ -70,7 +73,7 @@ Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorp
 011-power-recovery-signoff.rst, 012-eco-on-run-011.rst, 013-release-1.1.rst,
 014-shift-hold-by-repair.rst, 015-sram-corner-derates.rst,
 016-signoff-after-derates.rst, 017-release-1.2.rst, 018-sram-read-derate.rst (runs 018 and 019),
-020-sram-early-clocks.rst, 021-signoff-early-clocks.rst (runs 021 and 022). Runs
+020-sram-early-clocks.rst, 021-signoff-early-clocks.rst (runs 021 and 022), 023-release-1.3.rst. Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
