@@ -20,11 +20,23 @@ LIBRARY = os.path.join(KIT, "libs.tech/combined/sky130.lib.spice")
 NETLISTS = os.path.join(KIT, "libs.ref/sky130_sram_macros/spice")
 LIBERTY = os.path.join(KIT, "libs.ref/sky130_sram_macros/lib")
 
+# "data": the capture runs also test port 0's data and mask registers.
+# "seeded": the capture's first brackets lie around CAPTURE_SEEDS, not at -1 to 1 ns.
 MACROS = {
-    "sky130_sram_2kbyte_1rw1r_32x512_8": {"address_bits": 9, "column_bits": 2},
+    "sky130_sram_2kbyte_1rw1r_32x512_8": {"address_bits": 9, "column_bits": 2, "data": True, "seeded": True},
     "sky130_sram_1kbyte_1rw1r_32x256_8": {"address_bits": 8, "column_bits": 1},
 }
 CORNERS = {"tt": (1.80, 25), "ss": (1.60, 100), "ff": (1.95, -40)}
+
+# Centres of the first capture brackets of a seeded macro, in ns, from the 32x256
+# macro's capture in rounds 1 to 3 (sram_corners.rst): its address, data and mask
+# registers are the cell that the 32x512 macro uses. A bracket reaches SEED_HALF_WIDTH
+# to each side, and one that holds no failing or no passing offset moves outward in
+# the next round, as an unseeded one does.
+CAPTURE_SEEDS = {"tt": {"setup": -0.17, "hold": 0.22},
+                 "ss": {"setup": -0.25, "hold": 0.31},
+                 "ff": {"setup": -0.12, "hold": 0.19}}
+SEED_HALF_WIDTH = 0.2
 
 PERIOD = 13.0208
 FIRST_EDGE = 4.0
@@ -213,7 +225,22 @@ def register_nodes(macro, port):
             instance = f"xrow_address{port}.xdff_r{i - column}_c0"
         nodes[f"addr{port}_{i}"] = f"xmacro.{instance}.on"
     nodes[f"csb{port}"] = f"xmacro.xcontrol{port}.xctrl_dffs.xdff_r0_c0.xdff_buf_dff.on"
+    if port == 0 and MACROS[macro].get("data"):
+        for i in range(32):
+            nodes[f"din0_{i}"] = f"xmacro.xdata_dff0.xdff_r0_c{i}.on"
+        for i in range(4):
+            nodes[f"wmask0_{i}"] = f"xmacro.xwmask_dff0.xdff_r0_c{i}.on"
     return nodes
+
+
+def signal_of(pin):
+    """The register check that a pin belongs to: addr, csb, din or wmask."""
+    return re.match(r"(addr|csb|din|wmask)", pin).group(1)
+
+
+def capture_signals(macro, port):
+    data = port == 0 and MACROS[macro].get("data")
+    return ("addr", "csb") + (("din", "wmask") if data else ())
 
 
 def capture_deck(macro, corner, models, offsets, label):
@@ -459,11 +486,20 @@ def captured_level(signal, cycle):
 
 
 def capture_chain(macro, corner, models, out, rounds, hours, threads, timeout, log):
-    bits = MACROS[macro]["address_bits"]
     # a register's setup and hold differ with the level it captures, so each is closed in alone
-    brackets = {(port, signal, kind, level): Bracket(-1.0, 1.0)
-                for port in (0, 1) for signal in ("addr", "csb") for kind in ("setup", "hold")
-                for level in ((0, 1) if signal == "addr" else (0,))}
+    def first(kind):
+        if not MACROS[macro].get("seeded"):
+            return Bracket(-1.0, 1.0)
+        centre = CAPTURE_SEEDS[corner][kind]
+        return Bracket(round(centre - SEED_HALF_WIDTH, 4), round(centre + SEED_HALF_WIDTH, 4))
+
+    brackets = {(port, signal, kind, level): first(kind)
+                for port in (0, 1) for signal in capture_signals(macro, port) for kind in ("setup", "hold")
+                for level in ((0,) if signal == "csb" else (0, 1))}
+    pins_of = {}
+    for port in (0, 1):
+        for pin in register_nodes(macro, port):
+            pins_of.setdefault((port, signal_of(pin)), []).append(pin)
     records = []
     for label in range(1, rounds + 1):
         spent = sum(record["wall_s"] for record in records)
@@ -475,7 +511,7 @@ def capture_chain(macro, corner, models, out, rounds, hours, threads, timeout, l
         for (port, signal, kind, level), bracket in brackets.items():
             cycles = [cycle for cycle in CAPTURE_CYCLES if (cycle % 2 == 1) == (kind == "hold")
                       and captured_level(signal, cycle) == level]
-            pins = [f"addr{port}_{i}" for i in range(bits)] if signal == "addr" else [f"csb{port}"]
+            pins = pins_of[(port, signal)]
             guide = brackets[(port, "addr", kind, 0)] if signal == "csb" and label > 1 else None
             points = bracket.points(len(cycles) * len(pins), guide)
             slots = [(pin, kind, cycle) for cycle in cycles for pin in pins]
@@ -510,7 +546,7 @@ def capture_chain(macro, corner, models, out, rounds, hours, threads, timeout, l
             bracket.update(outcomes[key])
     result = {}
     for port in (0, 1):
-        for signal in ("addr", "csb"):
+        for signal in capture_signals(macro, port):
             for kind in ("setup", "hold"):
                 key = f"{signal}_{kind}{port}"
                 parts = [bracket for (each_port, each_signal, each_kind, _), bracket in brackets.items()
@@ -664,13 +700,22 @@ def write_table(path, command, corners, results, failures, records, model_checks
               "Each level that the register captures is closed in alone, and the larger value",
               "of the two is given. The runs of one macro and corner stop before a round that",
               "would take them past the hours that --max-hours allows.",
-              "A ratio is given only where both values are at least 0.02 ns and of one sign.", ""]
+              "A ratio is given only where both values are at least 0.02 ns and of one sign.", "",
+              "The 32x512 macro's runs also test port 0's data (din) and mask (wmask)",
+              "registers, which share the address registers' clock net, and start each check",
+              "within {:.1f} ns of the 32x256 macro's figures (CAPTURE_SEEDS in the script),".format(SEED_HALF_WIDTH),
+              "since both macros use one register cell. The 32x256 macro's runs start every",
+              "check at -1 to 1 ns and do not test din or wmask.", ""]
     rows = []
     checks = [("addr", "setup", "address setup"), ("addr", "hold", "address hold"),
-              ("csb", "setup", "csb setup"), ("csb", "hold", "csb hold")]
+              ("csb", "setup", "csb setup"), ("csb", "hold", "csb hold"),
+              ("din", "setup", "din setup"), ("din", "hold", "din hold"),
+              ("wmask", "setup", "wmask setup"), ("wmask", "hold", "wmask hold")]
     for macro in MACROS:
         for port in (1, 0):
             for signal, kind, text in checks:
+                if signal not in capture_signals(macro, port):
+                    continue
                 key = f"{signal}_{kind}{port}"
                 values = {corner: value(macro, corner, "capture", key) for corner in corners}
                 steps = [value(macro, corner, "capture", key + "_step") for corner in corners]
@@ -741,19 +786,26 @@ def write_table(path, command, corners, results, failures, records, model_checks
 
 
 def self_test(out):
-    """A deck whose second measurement cannot trigger must make the parse fail."""
-    folder = os.path.join(out, "self_test")
-    text = "\n".join(["* parse check", "Vin in 0 PWL(0 0 1n 0 1.1n 1)", "R1 in out 1k", "C1 out 0 1p",
-                      ".meas tran reached TRIG v(in) VAL=0.5 RISE=1 TARG v(out) VAL=0.5 RISE=1",
-                      ".meas tran never TRIG v(in) VAL=0.5 RISE=1 TARG v(out) VAL=2 RISE=1",
-                      ".tran 10p 10n", ".end", ""])
-    record = ngspice(text, folder, 1, 60)
-    if record["status"] != 0:
-        raise RunFailed("self test deck did not run")
-    values = parse(os.path.join(folder, "ngspice.log"), ["reached"])
+    """A deck whose second measurement cannot trigger must make the parse fail.
+
+    The parse rejects a log with any failed measurement, so the good deck and the
+    bad one run apart.
+    """
+    good = ".meas tran reached TRIG v(in) VAL=0.5 RISE=1 TARG v(out) VAL=0.5 RISE=1"
+    bad = ".meas tran never TRIG v(in) VAL=0.5 RISE=1 TARG v(out) VAL=2 RISE=1"
+    logs = {}
+    for name, measures in (("good", [good]), ("bad", [good, bad])):
+        folder = os.path.join(out, "self_test", name)
+        text = "\n".join(["* parse check", "Vin in 0 PWL(0 0 1n 0 1.1n 1)", "R1 in out 1k", "C1 out 0 1p"]
+                         + measures + [".tran 10p 10n", ".end", ""])
+        record = ngspice(text, folder, 1, 60)
+        if record["status"] != 0:
+            raise RunFailed(f"self test deck {name} did not run")
+        logs[name] = os.path.join(folder, "ngspice.log")
+    values = parse(logs["good"], ["reached"])
     print(f"good measurement parsed: reached = {values['reached']:.4g} s")
     try:
-        parse(os.path.join(folder, "ngspice.log"), ["reached", "never"])
+        parse(logs["bad"], ["reached", "never"])
     except RunFailed as error:
         print(f"bad measurement rejected: {error}")
         return 0
@@ -768,11 +820,11 @@ def main():
     parser.add_argument("--macros", nargs="+", default=list(MACROS), choices=list(MACROS))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--checks", nargs="+", default=["read", "capture"], choices=["read", "capture"])
-    parser.add_argument("--rounds", type=int, default=3)
-    parser.add_argument("--max-hours", type=float, default=3.0)
+    parser.add_argument("--rounds", type=int, default=5)
+    parser.add_argument("--max-hours", type=float, default=5.0)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--timeout", type=int, default=14400)
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--finished-only", action="store_true",
                         help="start no run and write the table from the finished ones")
