@@ -237,10 +237,11 @@ clock-report: final
 SRAM_OUT := $(BUILD)/sram_margins
 SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 3.515 sky130_sram_1kbyte_1rw1r_32x256_8 3.270
 SRAM_FF_PRECHARGE := sky130_sram_2kbyte_1rw1r_32x512_8 2.214 sky130_sram_1kbyte_1rw1r_32x256_8 1.293
-# At ss the port 0 chip select of the 32x256 macro needs up to 1.000 ns of hold,
-# which the constraints' 0.44 ns of uncertainty at the SRAM clock pins covers
-# only with 0.67 ns more slack (1.000 + 0.056 + 0.05 - 0.44).
-SRAM_SS_HOLD_NEED := 0.67
+# At ss the SRAM input registers need up to 0.351 ns of hold (spice/sram_corners.rst),
+# which the constraints' 0.44 ns of uncertainty at the SRAM clock pins covers only
+# with 0.02 ns more slack (0.351 + 0.056 + 0.05 - 0.44, rounded up). Release 1.3
+# held 0.67 ns here, from an earlier bracket of 0.333 to 1.000 ns at one chip select.
+SRAM_SS_HOLD_NEED := 0.02
 sram-margins: final
 	rm -rf $(SRAM_OUT) && mkdir -p $(SRAM_OUT)
 	for corner in $(TIMING_CORNERS); do \

@@ -326,10 +326,12 @@ with the fix that followed.
        32x256 registers need 0.21 to 0.26 ns at tt and up to 0.33 ns at ff, so the least
        hold into an address pin (0.160 ns at tt, run 016) would be about -0.1 ns.
      - high
-     - Not fixed in release 1.2, which was under way. The plan gives the estimate, and
-       the README lists a hold margin at the SRAM inputs of the simulated hold less the
-       view's as open, with the 32x512 and slow-corner capture runs still to do.
-     - spice/sram_corners.rst
+     - Not fixed in release 1.2, which was under way. Release 1.3 checks hold at the
+       SRAM clock pins with 0.44 ns of uncertainty and clocks the SRAM ports early to
+       meet it. The 32x512 and slow-corner capture runs followed (run 024): the
+       largest need is 0.260 ns at tt and ff, which the 0.44 ns covers, and 0.351 ns at
+       ss, for which the own check holds 0.02 ns more.
+     - spice/sram_corners.rst, ``make sram-margins`` (runs 021 and 024)
    * - Precharge not timed
      - The view puts both ``dout`` edges after the falling edge, while ``dout`` falls
        1.23 ns after the next rising edge at ff, the edge that captures it. Sign-off's

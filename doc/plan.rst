@@ -895,21 +895,30 @@ against the capture register's latest clock and hold, and fails on a negative ma
 
 The views' setup and hold values at the address and chip select are not derated, and
 the simulations show the hold values to be far too small. The view gives -0.056 ns of
-hold. The bisection of the 32x256 macro's input registers (spice/sram_corners.rst,
-three rounds at each corner) needs, at the address registers, 0.196 to 0.243 ns at tt,
-0.273 to 0.336 ns at ss and 0.161 to 0.210 ns at ff, within 25 ps. At the chip select
-it needs 0.210 to 0.259 ns at tt, at most 0.333 ns at ff (within 222 ps), 0.284 ns at ss
-on port 1, and between 0.333 and 1.000 ns at ss on port 0. The 32x512 macro's registers,
-whose capture takes over four hours a round, were not simulated; they are the same
-cells. These are estimates without the macros' wires, but they stand against the view.
+hold. The bisection of the 32x256 macro's input registers (spice/sram_corners.rst, five
+rounds at tt and ss, four at ff) needs, at the address registers, 0.196 to 0.243 ns at
+tt, 0.273 to 0.337 ns at ss and 0.158 to 0.196 ns at ff, and at the chip select 0.201
+to 0.240 ns at tt, 0.272 to 0.336 ns at ss and 0.161 to 0.193 ns at ff, all within
+19 ps. The 32x512 macro's bisection started within 0.2 ns of those figures and ran two
+rounds at tt and ss and one at ff. Its address, data and mask registers need at most
+0.260 ns at tt, 0.351 ns at ss and 0.230 ns at ff (within 16 ps at tt and ss; at ff
+within 40 ps at the address, 12 ps at the data and 80 ps at the mask), and its chip
+select at most 0.260 ns at tt, 0.350 ns at ss and 0.257 ns at ff (within 40 ps at tt
+and ss, 133 ps at ff). The 32x256 macro's data and mask registers
+were not simulated; they are the cell that the 32x512 macro uses, whose data and mask
+registers need what its address registers need. These are estimates without the
+macros' wires, but they stand against the view.
 
 Since release 1.3 both modes' constraints check hold at the SRAM clock pins with 0.44 ns
-of uncertainty in place of 0.05 ns: the simulated hold at ff and tt, at most 0.333 ns,
-less the view's, plus the 0.05 ns of the other registers. At ss the port 0 chip select
-may need up to 1.0 ns, which that does not cover, so ``make sram-margins`` fails unless
-hold into the SRAM inputs keeps 0.67 ns more at ss. Release 1.2 had neither: taken at
-the simulated figures, its least hold into an SRAM address pin was about -0.06 ns at
-ff, and into a port 0 chip select at ss possibly -0.4 ns.
+of uncertainty in place of 0.05 ns: the simulated hold at ff and tt then known, at most
+0.333 ns, less the view's, plus the 0.05 ns of the other registers. The later rounds put
+the largest need at tt and ff at 0.260 ns (the 32x512 chip select and mask at tt, upper
+ends), which the 0.44 ns covers with 0.074 ns to spare. At ss the largest is 0.351 ns (the 32x512
+data registers), so ``make sram-margins`` fails unless hold into the SRAM inputs keeps
+0.02 ns more at ss (0.351 + 0.056 + 0.05 - 0.44, rounded up). Release 1.3 held 0.67 ns
+there, since its simulations left the 32x256 port 0 chip select at ss between 0.333
+and 1.000 ns. Release 1.2 had neither: taken at the simulated figures, its least hold
+into an SRAM address pin was about -0.06 ns at ff.
 
 With the uncertainty alone the hold repairs took 2,238 buffers and 51.06% of the core,
 over the own check's 51% (run 020). The SRAM ports are clocked early instead (section
