@@ -22,6 +22,9 @@ LIBERTY = os.path.join(KIT, "libs.ref/sky130_sram_macros/lib")
 
 # "data": the capture runs also test port 0's data and mask registers.
 # "seeded": the capture's first brackets lie around CAPTURE_SEEDS, not at -1 to 1 ns.
+# A macro without "data" has its data and mask registers tested by the check "data":
+# capture runs of their own, seeded, that test them beside the address and select
+# registers, so that the macro's earlier capture runs stand unchanged.
 MACROS = {
     "sky130_sram_2kbyte_1rw1r_32x512_8": {"address_bits": 9, "column_bits": 2, "data": True, "seeded": True},
     "sky130_sram_1kbyte_1rw1r_32x256_8": {"address_bits": 8, "column_bits": 1},
@@ -213,8 +216,15 @@ def read_deck(macro, corner, models):
     return deck, expected
 
 
-def register_nodes(macro, port):
+def with_data(macro, kind):
+    """Whether a capture check of this kind tests port 0's data and mask registers."""
+    return bool(MACROS[macro].get("data")) or kind == "data"
+
+
+def register_nodes(macro, port, data=None):
     """The inverted output of each address register bit, and of the select register."""
+    if data is None:
+        data = MACROS[macro].get("data")
     column = MACROS[macro]["column_bits"]
     bits = MACROS[macro]["address_bits"]
     nodes = {}
@@ -225,7 +235,7 @@ def register_nodes(macro, port):
             instance = f"xrow_address{port}.xdff_r{i - column}_c0"
         nodes[f"addr{port}_{i}"] = f"xmacro.{instance}.on"
     nodes[f"csb{port}"] = f"xmacro.xcontrol{port}.xctrl_dffs.xdff_r0_c0.xdff_buf_dff.on"
-    if port == 0 and MACROS[macro].get("data"):
+    if port == 0 and data:
         for i in range(32):
             nodes[f"din0_{i}"] = f"xmacro.xdata_dff0.xdff_r0_c{i}.on"
         for i in range(4):
@@ -238,12 +248,13 @@ def signal_of(pin):
     return re.match(r"(addr|csb|din|wmask)", pin).group(1)
 
 
-def capture_signals(macro, port):
-    data = port == 0 and MACROS[macro].get("data")
-    return ("addr", "csb") + (("din", "wmask") if data else ())
+def capture_signals(macro, port, data=None):
+    if data is None:
+        data = MACROS[macro].get("data")
+    return ("addr", "csb") + (("din", "wmask") if port == 0 and data else ())
 
 
-def capture_deck(macro, corner, models, offsets, label):
+def capture_deck(macro, corner, models, offsets, label, data=None):
     """Move each address and select pin by its own offset around the rising edges.
 
     Every register in a port shares one clock net, so each address bit can test a
@@ -252,7 +263,8 @@ def capture_deck(macro, corner, models, offsets, label):
     set a quarter period ahead and changes back at the edge plus the offset. A test
     passes when the register holds the new level half a clock later.
     """
-    deck = Deck(macro, corner, models, f"{macro} register capture at {corner}, round {label}")
+    title = "register capture with data" if data and not MACROS[macro].get("data") else "register capture"
+    deck = Deck(macro, corner, models, f"{macro} {title} at {corner}, round {label}")
     bits = deck.bits
     deck.clock(4)
     for i in range(4):
@@ -263,7 +275,7 @@ def capture_deck(macro, corner, models, offsets, label):
 
     expected = {}
     for port in (0, 1):
-        nodes = register_nodes(macro, port)
+        nodes = register_nodes(macro, port, data)
         for pin, node in nodes.items():
             level = 1
             changes = []
@@ -356,7 +368,7 @@ def run_folders(out, key, rounds):
     macro, corner, kind = key
     if kind == "read":
         return [os.path.join(out, "runs", f"{macro}_{corner}_read")]
-    return [os.path.join(out, "runs", f"{macro}_{corner}_capture{label}") for label in range(1, rounds + 1)]
+    return [os.path.join(out, "runs", f"{macro}_{corner}_{kind}{label}") for label in range(1, rounds + 1)]
 
 
 def running(out, key, rounds):
@@ -485,20 +497,23 @@ def captured_level(signal, cycle):
     return {0: 0, 1: 1, 2: 1, 3: 0}[cycle]
 
 
-def capture_chain(macro, corner, models, out, rounds, hours, threads, timeout, log):
+def capture_chain(macro, corner, models, out, rounds, hours, threads, timeout, log, run_kind="capture"):
     # a register's setup and hold differ with the level it captures, so each is closed in alone
+    data = with_data(macro, run_kind)
+    what = "register capture with data" if run_kind == "data" else "register capture"
+
     def first(kind):
-        if not MACROS[macro].get("seeded"):
+        if not (MACROS[macro].get("seeded") or run_kind == "data"):
             return Bracket(-1.0, 1.0)
         centre = CAPTURE_SEEDS[corner][kind]
         return Bracket(round(centre - SEED_HALF_WIDTH, 4), round(centre + SEED_HALF_WIDTH, 4))
 
     brackets = {(port, signal, kind, level): first(kind)
-                for port in (0, 1) for signal in capture_signals(macro, port) for kind in ("setup", "hold")
+                for port in (0, 1) for signal in capture_signals(macro, port, data) for kind in ("setup", "hold")
                 for level in ((0,) if signal == "csb" else (0, 1))}
     pins_of = {}
     for port in (0, 1):
-        for pin in register_nodes(macro, port):
+        for pin in register_nodes(macro, port, data):
             pins_of.setdefault((port, signal_of(pin)), []).append(pin)
     records = []
     for label in range(1, rounds + 1):
@@ -518,9 +533,9 @@ def capture_chain(macro, corner, models, out, rounds, hours, threads, timeout, l
             for slot, point in zip(slots, points):
                 offsets[slot] = round(point, 4)
                 tested[slot] = (port, signal, kind, level)
-        deck, expected = capture_deck(macro, corner, models, offsets, label)
-        folder = os.path.join(out, "runs", f"{macro}_{corner}_capture{label}")
-        log(f"{macro} {corner}: register capture round {label}")
+        deck, expected = capture_deck(macro, corner, models, offsets, label, data)
+        folder = os.path.join(out, "runs", f"{macro}_{corner}_{run_kind}{label}")
+        log(f"{macro} {corner}: {what} round {label}")
         try:
             record = ngspice(deck.text(), folder, threads, timeout)
         except NotFinished:
@@ -546,7 +561,7 @@ def capture_chain(macro, corner, models, out, rounds, hours, threads, timeout, l
             bracket.update(outcomes[key])
     result = {}
     for port in (0, 1):
-        for signal in capture_signals(macro, port):
+        for signal in capture_signals(macro, port, data):
             for kind in ("setup", "hold"):
                 key = f"{signal}_{kind}{port}"
                 parts = [bracket for (each_port, each_signal, each_kind, _), bracket in brackets.items()
@@ -704,8 +719,10 @@ def write_table(path, command, corners, results, failures, records, model_checks
               "The 32x512 macro's runs also test port 0's data (din) and mask (wmask)",
               "registers, which share the address registers' clock net, and start each check",
               "within {:.1f} ns of the 32x256 macro's figures (CAPTURE_SEEDS in the script),".format(SEED_HALF_WIDTH),
-              "since both macros use one register cell. The 32x256 macro's runs start every",
-              "check at -1 to 1 ns and do not test din or wmask.", ""]
+              "since both macros use one register cell. The 32x256 macro's capture runs start",
+              "every check at -1 to 1 ns and do not test din or wmask. Its din and wmask rows",
+              "come from runs of their own (the check data), which test those registers beside",
+              "the address and select registers, from brackets seeded as the 32x512 macro's.", ""]
     rows = []
     checks = [("addr", "setup", "address setup"), ("addr", "hold", "address hold"),
               ("csb", "setup", "csb setup"), ("csb", "hold", "csb hold"),
@@ -714,14 +731,17 @@ def write_table(path, command, corners, results, failures, records, model_checks
     for macro in MACROS:
         for port in (1, 0):
             for signal, kind, text in checks:
+                source = "capture"
                 if signal not in capture_signals(macro, port):
-                    continue
+                    if signal not in capture_signals(macro, port, True):
+                        continue
+                    source = "data"
                 key = f"{signal}_{kind}{port}"
-                values = {corner: value(macro, corner, "capture", key) for corner in corners}
-                steps = [value(macro, corner, "capture", key + "_step") for corner in corners]
+                values = {corner: value(macro, corner, source, key) for corner in corners}
+                steps = [value(macro, corner, source, key + "_step") for corner in corners]
                 row = [macro, str(port), text]
-                row += [cell(values[corner], value(macro, corner, "capture", key + "_why")
-                             or reason(macro, corner, "capture")) for corner in corners]
+                row += [cell(values[corner], value(macro, corner, source, key + "_why")
+                             or reason(macro, corner, source)) for corner in corners]
                 row += [ratio(values.get("ss"), values.get("tt")), ratio(values.get("ff"), values.get("tt")),
                         "/".join("-" if step is None else f"{step * 1000:.0f}" for step in steps)]
                 rows.append(row)
@@ -773,7 +793,8 @@ def write_table(path, command, corners, results, failures, records, model_checks
     lines += grid(["Macro", "Liberty (ns)", "Late factor", "Early factor"], rows)
 
     lines += ["Runs", "----", "",
-              "Each run is one ngspice process. Register capture takes one run a round.", ""]
+              "Each run is one ngspice process. Register capture takes one run a round, and so",
+              "do the data runs.", ""]
     rows = []
     for (macro, corner, kind), runs in sorted(records.items()):
         wall = sum(run.get("wall_s") or 0 for run in runs)
@@ -819,7 +840,8 @@ def main():
     parser.add_argument("--table", default="spice/sram_corners.rst")
     parser.add_argument("--macros", nargs="+", default=list(MACROS), choices=list(MACROS))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
-    parser.add_argument("--checks", nargs="+", default=["read", "capture"], choices=["read", "capture"])
+    parser.add_argument("--checks", nargs="+", default=["read", "capture", "data"],
+                        choices=["read", "capture", "data"])
     parser.add_argument("--rounds", type=int, default=5)
     parser.add_argument("--max-hours", type=float, default=5.0)
     parser.add_argument("--jobs", type=int, default=4)
@@ -854,9 +876,12 @@ def main():
         except (RunFailed, ValueError) as error:
             for macro in options.macros:
                 for kind in options.checks:
-                    failures[(macro, corner, kind)] = f"models: {error}"
+                    if not (kind == "data" and MACROS[macro].get("data")):
+                        failures[(macro, corner, kind)] = f"models: {error}"
+    # a macro whose capture runs test its data registers needs no data runs
     work = [(macro, corner, kind) for kind in options.checks for corner in options.corners
-            for macro in options.macros if corner in models]
+            for macro in options.macros if corner in models
+            and not (kind == "data" and MACROS[macro].get("data"))]
     # runs that a stopped driver left going take their slots first, then the longest work
     cost = {"ff": 0, "ss": 1, "tt": 2}
     work.sort(key=lambda key: (not running(out, key, options.rounds), key[2] == "read", cost[key[1]],
@@ -869,7 +894,7 @@ def main():
                                      options.timeout, log)
             else:
                 future = pool.submit(capture_chain, macro, corner, models[corner], out, options.rounds,
-                                     options.max_hours, options.threads, options.timeout, log)
+                                     options.max_hours, options.threads, options.timeout, log, kind)
             tasks[future] = (macro, corner, kind)
         for future in concurrent.futures.as_completed(tasks):
             key = tasks[future]
