@@ -330,8 +330,9 @@ with the fix that followed.
        SRAM clock pins with 0.44 ns of uncertainty and clocks the SRAM ports early to
        meet it. The 32x512 and slow-corner capture runs followed (run 024): the
        largest need is 0.260 ns at tt and ff, which the 0.44 ns covers, and 0.351 ns at
-       ss, for which the own check holds 0.02 ns more.
-     - spice/sram_corners.rst, ``make sram-margins`` (runs 021 and 024)
+       ss, for which the own check holds 0.02 ns more. The 32x256 data and mask
+       registers, simulated in run 025, need less.
+     - spice/sram_corners.rst, ``make sram-margins`` (runs 021, 024 and 025)
    * - Precharge not timed
      - The view puts both ``dout`` edges after the falling edge, while ``dout`` falls
        1.23 ns after the next rising edge at ff, the edge that captures it. Sign-off's

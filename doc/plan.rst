@@ -900,30 +900,34 @@ rounds at tt and ss, four at ff) needs, at the address registers, 0.196 to 0.243
 tt, 0.273 to 0.337 ns at ss and 0.158 to 0.196 ns at ff, and at the chip select 0.201
 to 0.240 ns at tt, 0.272 to 0.336 ns at ss and 0.161 to 0.193 ns at ff, all within
 19 ps. The 32x512 macro's bisection started within 0.2 ns of those figures and ran two
-rounds at tt and ss and one at ff. Its address, data and mask registers need at most
-0.260 ns at tt, 0.351 ns at ss and 0.230 ns at ff (within 16 ps at tt and ss; at ff
-within 40 ps at the address, 12 ps at the data and 80 ps at the mask), and its chip
-select at most 0.260 ns at tt, 0.350 ns at ss and 0.257 ns at ff (within 40 ps at tt
-and ss, 133 ps at ff). The 32x256 macro's data and mask registers
-were not simulated; they are the cell that the 32x512 macro uses, whose data and mask
-registers need what its address registers need. These are estimates without the
+rounds at each corner. Its address, data and mask registers need at most 0.260 ns at
+tt, 0.351 ns at ss and 0.214 ns at ff (within 16 ps), and its chip select at most
+0.260 ns at tt, 0.350 ns at ss and 0.190 ns at ff (within 40 ps at tt and ss, 67 ps at
+ff). The 32x256 macro's data and mask registers ran in bisections of their own, seeded
+as the 32x512 macro's (three rounds at tt and ss, two at ff), and need at most 0.247 ns
+at tt, 0.339 ns at ss and 0.198 ns at ff (within 16 ps). These are estimates without the
 macros' wires, but they stand against the view.
 
 Since release 1.3 both modes' constraints check hold at the SRAM clock pins with 0.44 ns
 of uncertainty in place of 0.05 ns: the simulated hold at ff and tt then known, at most
 0.333 ns, less the view's, plus the 0.05 ns of the other registers. The later rounds put
 the largest need at tt and ff at 0.260 ns (the 32x512 chip select and mask at tt, upper
-ends), which the 0.44 ns covers with 0.074 ns to spare. At ss the largest is 0.351 ns (the 32x512
-data registers), so ``make sram-margins`` fails unless hold into the SRAM inputs keeps
-0.02 ns more at ss (0.351 + 0.056 + 0.05 - 0.44, rounded up). Release 1.3 held 0.67 ns
-there, since its simulations left the 32x256 port 0 chip select at ss between 0.333
-and 1.000 ns. Release 1.2 had neither: taken at the simulated figures, its least hold
-into an SRAM address pin was about -0.06 ns at ff.
+ends; at ff at most 0.214 ns), which the 0.44 ns covers with 0.074 ns to spare. At ss
+the largest is 0.351 ns (the 32x512 data registers), so ``make sram-margins`` fails
+unless hold into the SRAM inputs keeps 0.02 ns more at ss (0.351 + 0.056 + 0.05 -
+0.44, rounded up). The 32x256 macro's data and mask registers, simulated since, need
+less than that at every corner. Release 1.3 held 0.67 ns there, since its simulations
+left the 32x256 port 0 chip select at ss between 0.333 and 1.000 ns. Release 1.2 had
+neither: taken at the simulated figures, its least hold into an SRAM address pin was
+about -0.06 ns at ff.
 
 With the uncertainty alone the hold repairs took 2,238 buffers and 51.06% of the core,
 over the own check's 51% (run 020). The SRAM ports are clocked early instead (section
 SRAM port clocks): on the layout of run 021 hold into the SRAM pins keeps 0.071 ns at ff
-with the 0.44 ns, and 0.831 ns at ss, with 697 hold buffers in the whole block.
+with the 0.44 ns, and 0.831 ns at ss, with 697 hold buffers in the whole block. The
+least path at both corners ends on a column bank's data pin (a 32x256 macro), whose
+simulated need at ff is 0.196 ns: against that need, in place of the view's -0.056 ns
+and the 0.44 ns, it keeps 0.259 ns (run 025).
 
 The late kit update bans the dlygate4sd, dlymetal6s and clkdlybuf4s families and the
 drive-1 a2111oi, o2111ai and a41oi cells, and raises wire capacitance on met1 to met4.

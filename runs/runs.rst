@@ -73,8 +73,10 @@ Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorp
 011-power-recovery-signoff.rst, 012-eco-on-run-011.rst, 013-release-1.1.rst,
 014-shift-hold-by-repair.rst, 015-sram-corner-derates.rst,
 016-signoff-after-derates.rst, 017-release-1.2.rst, 018-sram-read-derate.rst (runs 018 and 019),
-020-sram-early-clocks.rst, 021-signoff-early-clocks.rst (runs 021 and 022), 023-release-1.3.rst, 024-sram-capture-rounds.rst (transistor-level
-SRAM capture and the own SRAM check on the layout of run 021; no layout run). Runs
+020-sram-early-clocks.rst, 021-signoff-early-clocks.rst (runs 021 and 022),
+023-release-1.3.rst, 024-sram-capture-rounds.rst and 025-sram-data-registers.rst
+(transistor-level SRAM capture and the own SRAM check on the layout of run 021; no
+layout run). Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
