@@ -228,12 +228,13 @@ clock-report: final
 	  cat $(CLOCK_OUT)/$${mode}_$$corner.txt; \
 	done; done
 
-# worst setup and hold at the SRAM pins and the port clock gates' enables, from the
-# final database and the flow's extraction, in func mode at both corners
+# worst setup and hold at the SRAM pins and the port clock gates' enables, in
+# both modes at both corners, from a final database and its extraction
 # At the slow corner the read paths are timed again with the slowest simulated
 # read of each macro at ss (spice/sram_corners.rst) and the late variation, and
 # at the fast corner each read capture holds past the fastest simulated
-# precharge at ff with the early variation. A negative margin fails.
+# precharge at ff with the early variation. A negative margin fails, and every
+# mode and corner runs even when one fails.
 SRAM_OUT := $(BUILD)/sram_margins
 SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 3.515 sky130_sram_1kbyte_1rw1r_32x256_8 3.270
 SRAM_FF_PRECHARGE := sky130_sram_2kbyte_1rw1r_32x512_8 2.214 sky130_sram_1kbyte_1rw1r_32x256_8 1.293
@@ -242,18 +243,22 @@ SRAM_FF_PRECHARGE := sky130_sram_2kbyte_1rw1r_32x512_8 2.214 sky130_sram_1kbyte_
 # with 0.02 ns more slack (0.351 + 0.056 + 0.05 - 0.44, rounded up). Release 1.3
 # held 0.67 ns here, from an earlier bracket of 0.333 to 1.000 ns at one chip select.
 SRAM_SS_HOLD_NEED := 0.02
+# $(1) database, $(2) folder of its extraction, $(3) folder of the cell Liberty files, $(4) report folder
+sram_margins = rm -rf $(4) && mkdir -p $(4); status=0; \
+  for mode in func shift; do for corner in $(TIMING_CORNERS); do \
+    SRAM_SIMULATED_READ="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_READ)')" SRAM_READ_VARIATION=1.05 \
+    SRAM_SIMULATED_PRECHARGE="$$([ $$corner = ff_n40C_1v95 ] && echo '$(SRAM_FF_PRECHARGE)')" SRAM_PRECHARGE_VARIATION=0.95 \
+    SRAM_HOLD_NEED="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_HOLD_NEED)')" \
+    ODB=$(1) MODE=$$mode SDC=constraints/$$mode.sdc CORNER=$$corner \
+    LIBS="$(3)/sky130_fd_sc_hd__$$corner.lib $(SRAM_COPY_LIBS)" \
+    SPEF=$(2)/timing_$${mode}_$$corner.spef REPORT=$(4)/$${mode}_$$corner.txt \
+    $(call run_pnr,scripts/sram_margins.tcl) > $(4)/$${mode}_$$corner.log 2>&1 \
+    || { tail -5 $(4)/$${mode}_$$corner.log; status=1; }; \
+    cat $(4)/$${mode}_$$corner.txt 2>/dev/null || true; \
+  done; done; exit $$status
+
 sram-margins: final
-	rm -rf $(SRAM_OUT) && mkdir -p $(SRAM_OUT)
-	for corner in $(TIMING_CORNERS); do \
-	  SRAM_SIMULATED_READ="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_READ)')" SRAM_READ_VARIATION=1.05 \
-	  SRAM_SIMULATED_PRECHARGE="$$([ $$corner = ff_n40C_1v95 ] && echo '$(SRAM_FF_PRECHARGE)')" SRAM_PRECHARGE_VARIATION=0.95 \
-	  SRAM_HOLD_NEED="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_HOLD_NEED)')" \
-	  ODB=$(RESULTS)/6_final.odb MODE=func SDC=constraints/func.sdc $(call corner_env,$$corner) \
-	  SPEF=$(FINAL_OUT)/timing_func_$$corner.spef REPORT=$(SRAM_OUT)/func_$$corner.txt \
-	  $(call run_pnr,scripts/sram_margins.tcl) > $(SRAM_OUT)/func_$$corner.log 2>&1 \
-	  || { tail -5 $(SRAM_OUT)/func_$$corner.log; exit 1; }; \
-	  cat $(SRAM_OUT)/func_$$corner.txt; \
-	done
+	$(call sram_margins,$(RESULTS)/6_final.odb,$(FINAL_OUT),$(KIT)/sky130_fd_sc_hd/lib,$(SRAM_OUT))
 
 # least hold slack by class of path (within and between the clock domains, SRAM
 # pins, clock gate enables, scan, resets and ports), both modes and corners, from

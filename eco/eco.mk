@@ -85,13 +85,14 @@ ECO_SLOW_LIB := $(ECO_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_CHECK_FILES := CHECKS_OUT=$(ECO_CHECKS_OUT) CHECK_NETLIST=$(ECO_OUT)/final/$(ECO_NAME).v \
                    CHECK_DEF=$(ECO_OUT)/final/$(ECO_NAME).def CHECK_LIBERTY=$(ECO_SLOW_LIB) BANNED_CEILING=0
 
-.PHONY: eco-own-checks eco-clock-report eco-hold-classes eco-floorplan-check eco-targets eco-except eco-except-check
+.PHONY: eco-own-checks eco-clock-report eco-hold-classes eco-sram-margins eco-floorplan-check eco-targets eco-except \
+        eco-except-check
 eco-floorplan-check eco-targets eco-except-check: CHECKS_OUT = $(ECO_CHECKS_OUT)
 
 # Make keeps going past a failed check, so that all of them run, and still fails.
 eco-own-checks:
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_FILES) scan-shift xcheck-netlist utilization banned-cells \
-	  open-outputs eco-floorplan-check eco-clock-report eco-hold-classes eco-targets eco-except-check
+	  open-outputs eco-floorplan-check eco-clock-report eco-hold-classes eco-sram-margins eco-targets eco-except-check
 
 eco-clock-report: $(ECO_OUT)/work/eco.odb
 	rm -rf $(ECO_CHECKS_OUT)/clock_report && mkdir -p $(ECO_CHECKS_OUT)/clock_report
@@ -115,6 +116,11 @@ eco-hold-classes: $(ECO_OUT)/work/eco.odb
 	  || { tail -5 $(ECO_CHECKS_OUT)/hold_classes/$${mode}_$$corner.log; exit 1; }; \
 	  cat $(ECO_CHECKS_OUT)/hold_classes/$${mode}_$$corner.txt; \
 	done; done
+
+# the SRAM margins of the frozen layout, on the repaired one with the patched
+# Liberty files and its extraction under the patched rules
+eco-sram-margins: $(ECO_OUT)/work/eco.odb
+	$(call sram_margins,$<,$(ECO_OUT)/reports,$(ECO_LIB_DIR),$(ECO_CHECKS_OUT)/sram_margins)
 
 eco-floorplan-check: $(ECO_OUT)/final/$(ECO_NAME).def
 	@$(call keep_report,python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
