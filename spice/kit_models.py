@@ -204,7 +204,7 @@ def geometries(netlist):
         if device not in names:
             continue
         given = {key.lower(): value for key, value in (word.split("=", 1) for word in words if "=" in word)}
-        unknown = set(given) - {"w", "l", "m"}
+        unknown = set(given) - {"w", "l", "m", "ad", "as", "pd", "ps"}
         if unknown:
             raise ValueError(f"{netlist}: {device} with {', '.join(sorted(unknown))}")
         found.setdefault(device, set()).add((float(given["w"]), float(given["l"])))

@@ -41,6 +41,11 @@ CAPTURE_SEEDS = {"tt": {"setup": -0.17, "hold": 0.22},
                  "ff": {"setup": -0.12, "hold": 0.19}}
 SEED_HALF_WIDTH = 0.2
 
+# Read runs on the layout's extraction: "wires" with the kit's wire capacitance,
+# "wires_eco" with that of the kit update (extract_macros.py writes both).
+WIRED = {"wires": "", "wires_eco": "_eco", "clock_wires": ""}
+CHECKS = ["read", "capture", "data", "clock", "wires", "wires_eco", "clock_wires"]
+
 PERIOD = 13.0208
 FIRST_EDGE = 4.0
 # 0.1 ns from 10% to 90%, so the straight ramp runs 0.125 ns end to end
@@ -77,8 +82,9 @@ def ns(value):
 class Deck:
     """A testbench around one macro instance, with its pins driven cycle by cycle."""
 
-    def __init__(self, macro, corner, models, title):
+    def __init__(self, macro, corner, models, title, netlist=None):
         self.macro = macro
+        self.netlist = netlist
         self.bits = MACROS[macro]["address_bits"]
         self.vdd, self.temperature = CORNERS[corner]
         self.models = models
@@ -124,14 +130,18 @@ class Deck:
         return f"V{pin} {pin} 0 PWL({text})"
 
     def text(self):
+        nodes = self.pins() if self.netlist is None else port_nodes(self.netlist, self.macro, self.pins())
+        # an extraction holds metal that only capacitance ties to the rest, so every node gets a
+        # 1 Tohm path to ground, which the operating point needs
+        options = ".options klu method=gear" + ("" if self.netlist is None else " rshunt=1e12")
         lines = [f"* {self.title}",
                  f'.include "{self.models}"',
-                 f'.include "{os.path.join(NETLISTS, self.macro + ".spice")}"',
+                 f'.include "{self.netlist or os.path.join(NETLISTS, self.macro + ".spice")}"',
                  f".temp {self.temperature}",
-                 ".options klu method=gear",
+                 options,
                  f"Vvccd1 vccd1 0 {self.vdd}",
                  "Vvssd1 vssd1 0 0",
-                 "Xmacro " + " ".join(self.pins()) + " " + self.macro]
+                 "Xmacro " + " ".join(nodes) + " " + self.macro]
         for pin in sorted(self.waves):
             lines.append(self.source(pin))
         for port in (0, 1):
@@ -157,11 +167,27 @@ class Deck:
         return name
 
 
+def port_nodes(netlist, macro, pins):
+    """The testbench nodes in the order of the extracted subcircuit's ports."""
+    ports = None
+    for line in kit_models.logical_lines(netlist):
+        words = line.split()
+        if words[0].lower() == ".subckt" and words[1] == macro:
+            ports = [word for word in words[2:] if "=" not in word]
+            break
+    if ports is None:
+        raise RunFailed(f"{netlist}: no subcircuit {macro}")
+    nodes = [re.sub(r"\[(\d+)\]", r"_\1", port) for port in ports]
+    if sorted(nodes) != sorted(pins):
+        raise RunFailed(f"{netlist}: the ports of {macro} differ from the macro's pins")
+    return nodes
+
+
 def bit(word, index):
     return (word >> index) & 1
 
 
-def read_deck(macro, corner, models):
+def read_deck(macro, corner, models, netlist=None):
     """Write A and B from port 0, then read them back crosswise on both ports.
 
     Cycle 0 writes WORD_A at address 5 and cycle 1 writes WORD_B, its complement, at the
@@ -169,8 +195,9 @@ def read_deck(macro, corner, models):
     way round, so that every dout bit of each port rises once after a falling edge, and
     the bits that were high in cycle 2 fall when the next access precharges the bit lines.
     """
+    wires = "" if netlist is None else ", extracted layout"
     deck = Deck(macro, corner, models, f"{macro} read at {corner}, {CORNERS[corner][0]:.2f} V, "
-                                       f"{CORNERS[corner][1]} C")
+                                       f"{CORNERS[corner][1]} C{wires}", netlist)
     bits = deck.bits
     address_a, address_b = 5, (1 << bits) - 6
     deck.clock(4)
@@ -214,6 +241,62 @@ def read_deck(macro, corner, models):
                 expected[name] = ("fall", port, i)
     deck.stop = edge(3) + PERIOD - 0.1
     return deck, expected
+
+
+def clock_nodes(netlist):
+    """The clock nets of the input registers: clk_buf0 and clk_buf1 in the kit's netlist.
+
+    The extraction names each net after one of its labels, so its register clock
+    nets are those labelled clk in a register array.
+    """
+    if netlist is None:
+        return ["xmacro.clk_buf0", "xmacro.clk_buf1"]
+    names = set()
+    for line in kit_models.logical_lines(netlist):
+        if line[0] in "Xx":
+            names.update(word for word in line.split()[1:5] if re.search(r"_dff_\d+\.clk$", word))
+    if len(names) < 2:
+        raise RunFailed(f"{netlist}: {len(names)} register clock nets found")
+    return ["xmacro." + name for name in sorted(names)]
+
+
+def clock_deck(macro, corner, models, netlist=None):
+    """Both ports idle, with clk1 a quarter period after clk0, so each clock net shows its port."""
+    wires = "" if netlist is None else ", extracted layout"
+    deck = Deck(macro, corner, models, f"{macro} register clocks at {corner}, {CORNERS[corner][0]:.2f} V, "
+                                       f"{CORNERS[corner][1]} C{wires}", netlist)
+    for port, shift in ((0, 0.0), (1, PERIOD / 4)):
+        changes = []
+        for cycle in range(2):
+            changes += [(edge(cycle) + shift - RAMP / 2, 1), (edge(cycle) + shift + PERIOD / 2 - RAMP / 2, 0)]
+        deck.drive(f"clk{port}", 0, changes)
+        deck.drive(f"csb{port}", 1, [])
+        for i in range(deck.bits):
+            deck.drive(f"addr{port}_{i}", 0, [])
+    deck.drive("web0", 1, [])
+    for i in range(32):
+        deck.drive(f"din0_{i}", 0, [])
+    for i in range(4):
+        deck.drive(f"wmask0_{i}", 1, [])
+    expected = {}
+    for index, node in enumerate(clock_nodes(netlist)):
+        for port in (0, 1):
+            name = deck.delay(f"clock{port}_{index}", f"clk{port}", "RISE", node, "RISE", edge(1) - 0.5)
+            expected[name] = (port, node)
+    deck.stop = edge(1) + PERIOD / 2
+    return deck, expected
+
+
+def clock_results(expected, values):
+    """Each port's delay to its register clock net: the net that follows that port's clock first."""
+    result = {}
+    for port in (0, 1):
+        mine = [values[name] * 1e9 for name, (each_port, node) in expected.items() if each_port == port
+                and 0 < values[name] * 1e9 < PERIOD / 4 - 0.5]
+        if not mine:
+            raise RunFailed(f"no register clock net follows clk{port}")
+        result[f"clock{port}"] = max(mine)
+    return result
 
 
 def with_data(macro, kind):
@@ -364,10 +447,19 @@ def wait_for_other(folder, deck_path, deck_text):
         time.sleep(30)
 
 
+def extracted_netlist(folder, macro, kind):
+    return os.path.join(os.path.realpath(folder), macro + WIRED[kind], macro + "_cap.spice")
+
+
+def wired_corners(kind, corners):
+    """The kit update's wires matter for the ECO's read at ss and its precharge at ff."""
+    return [corner for corner in corners if kind != "wires_eco" or corner in ("ss", "ff")]
+
+
 def run_folders(out, key, rounds):
     macro, corner, kind = key
-    if kind == "read":
-        return [os.path.join(out, "runs", f"{macro}_{corner}_read")]
+    if kind in ("read", "clock") or kind in WIRED:
+        return [os.path.join(out, "runs", f"{macro}_{corner}_{kind}")]
     return [os.path.join(out, "runs", f"{macro}_{corner}_{kind}{label}") for label in range(1, rounds + 1)]
 
 
@@ -583,10 +675,10 @@ def capture_chain(macro, corner, models, out, rounds, hours, threads, timeout, l
     return result, records
 
 
-def read_run(macro, corner, models, out, threads, timeout, log):
-    deck, expected = read_deck(macro, corner, models)
-    folder = os.path.join(out, "runs", f"{macro}_{corner}_read")
-    log(f"{macro} {corner}: read")
+def read_run(macro, corner, models, out, threads, timeout, log, kind="read", netlist=None):
+    deck, expected = read_deck(macro, corner, models, netlist)
+    folder = os.path.join(out, "runs", f"{macro}_{corner}_{kind}")
+    log(f"{macro} {corner}: {kind}")
     record = ngspice(deck.text(), folder, threads, timeout)
     if record["status"] != 0:
         raise RunFailed(f"{os.path.basename(folder)}: ngspice ended with status {record['status']}")
@@ -594,16 +686,28 @@ def read_run(macro, corner, models, out, threads, timeout, log):
     return read_results(deck, expected, values), [record]
 
 
-def corner_models(corners, out):
+def clock_run(macro, corner, models, out, threads, timeout, log, kind, netlist=None):
+    deck, expected = clock_deck(macro, corner, models, netlist)
+    folder = os.path.join(out, "runs", f"{macro}_{corner}_{kind}")
+    log(f"{macro} {corner}: {kind}")
+    record = ngspice(deck.text(), folder, threads, timeout)
+    if record["status"] != 0:
+        raise RunFailed(f"{os.path.basename(folder)}: ngspice ended with status {record['status']}")
+    values = parse(os.path.join(folder, "ngspice.log"), list(expected))
+    return clock_results(expected, values), [record]
+
+
+def corner_models(corners, out, extracted=(), name="models"):
     """Model file of each corner, checked against the kit's own library."""
-    netlists = [os.path.join(NETLISTS, macro + ".spice") for macro in MACROS]
+    netlists = [os.path.join(NETLISTS, macro + ".spice") for macro in MACROS] + list(extracted)
     files = {}
     for corner in corners:
         folder = os.path.join(out, "models", corner)
         os.makedirs(folder, exist_ok=True)
-        path = os.path.join(folder, "models.spice")
+        path = os.path.join(folder, name + ".spice")
         sizes = kit_models.write_corner(LIBRARY, corner, netlists, path)
-        files[corner] = (path, check_models(corner, path, sizes, folder))
+        check_folder = folder if name == "models" else os.path.join(folder, name)
+        files[corner] = (path, check_models(corner, path, sizes, check_folder))
     return files
 
 
@@ -677,13 +781,15 @@ def write_table(path, command, corners, results, failures, records, model_checks
              f"10% to 90%, and each dout pin carries {LOAD * 1e15:.2f} fF, the middle load of the",
              "Liberty tables. Delays run from 50% of the clock pin to 50% of the output.", "",
              "Corners", "-------", ""]
-    lines += grid(["Corner", "Devices", "Supply (V)", "Temperature (C)", "Model check (V)"],
+    checked = lambda key: "not run" if key not in model_checks else f"{model_checks[key]:.1e}"
+    lines += grid(["Corner", "Devices", "Supply (V)", "Temperature (C)", "Model check (V)",
+                   "With extractions (V)"],
                   [[corner, corner, f"{CORNERS[corner][0]:.2f}", str(CORNERS[corner][1]),
-                    "not run" if corner not in model_checks else f"{model_checks[corner]:.1e}"]
-                   for corner in corners])
+                    checked(corner), checked((corner, "wired"))] for corner in corners])
     lines += ["The model check compares every device size of the netlists in a small testbench",
               "on the kit's own library and on the corner file that the runs include, and gives the",
-              "largest difference of any node voltage.", "",
+              "largest difference of any node voltage. The reads on the extracted layouts include",
+              "a corner file of their own, which adds the extractions' device sizes.", "",
               "Read", "----", "",
               "Port 0 writes 0xA5A55A5A at address 5 and its complement at the last address but",
               "five, in the first two cycles. The next two cycles read the two words crosswise",
@@ -704,6 +810,46 @@ def write_table(path, command, corners, results, failures, records, model_checks
                 row += [ratio(values.get("ss"), values.get("tt")), ratio(values.get("ff"), values.get("tt"))]
                 rows.append(row)
     lines += grid(["Macro", "Port", "Delay (ns)"] + list(corners) + ["ss/tt", "ff/tt"], rows)
+
+    lines += ["Read with the layout's wires", "----------------------------", "",
+              "The same read testbench runs on each macro's layout extraction, which adds the",
+              "wires' capacitance and the junction areas to the devices of the kit's netlist,",
+              "but not the wires' resistance (extract_macros.py and README.rst). The kit update",
+              "column uses an extraction with the update's wire capacitance on met1 to met4, at",
+              "ss for the read and at ff for the precharge. The ratio divides the figure with",
+              "wires by the figure without them.", ""]
+    rows = []
+    for macro in MACROS:
+        for port in (1, 0):
+            for arc, which, text in arcs:
+                for corner in corners:
+                    bare = value(macro, corner, "read", f"{arc}{port}_{which}")
+                    wired = value(macro, corner, "wires", f"{arc}{port}_{which}")
+                    update = value(macro, corner, "wires_eco", f"{arc}{port}_{which}")
+                    row = [macro, str(port), text, corner, cell(bare, reason(macro, corner, "read")),
+                           cell(wired, reason(macro, corner, "wires")), ratio(wired, bare)]
+                    row.append(cell(update, reason(macro, corner, "wires_eco"))
+                               if corner in wired_corners("wires_eco", corners) else "-")
+                    rows.append(row)
+    lines += grid(["Macro", "Port", "Delay (ns)", "Corner", "Without wires", "With wires", "Ratio",
+                   "With wires, kit update"], rows)
+
+    lines += ["Register clocks", "---------------", "",
+              "With both ports idle, each clock pin drives the clock net of its port's input",
+              "registers (address, chip select, data and mask). The delay runs from 50% of the",
+              "pin's rising edge to 50% of that net, without and with the layout's wires. The",
+              "difference adds to the registers' hold need at the pins, since their data pins",
+              "reach the registers through short wires.", ""]
+    rows = []
+    for macro in MACROS:
+        for port in (1, 0):
+            for corner in corners:
+                bare = value(macro, corner, "clock", f"clock{port}")
+                wired = value(macro, corner, "clock_wires", f"clock{port}")
+                difference = "-" if bare is None or wired is None else f"{wired - bare:+.3f}"
+                rows.append([macro, str(port), corner, cell(bare, reason(macro, corner, "clock")),
+                             cell(wired, reason(macro, corner, "clock_wires")), difference])
+    lines += grid(["Macro", "Port", "Corner", "Without wires (ns)", "With wires (ns)", "Difference (ns)"], rows)
 
     lines += ["Setup and hold", "--------------", "",
               "Setup is the least time from an address or csb pin to the rising clock edge, and",
@@ -840,8 +986,9 @@ def main():
     parser.add_argument("--table", default="spice/sram_corners.rst")
     parser.add_argument("--macros", nargs="+", default=list(MACROS), choices=list(MACROS))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
-    parser.add_argument("--checks", nargs="+", default=["read", "capture", "data"],
-                        choices=["read", "capture", "data"])
+    parser.add_argument("--checks", nargs="+", default=CHECKS, choices=CHECKS)
+    parser.add_argument("--extracted", default="build/spice/extracted",
+                        help="folder of the macros' layout extractions")
     parser.add_argument("--rounds", type=int, default=5)
     parser.add_argument("--max-hours", type=float, default=5.0)
     parser.add_argument("--jobs", type=int, default=4)
@@ -855,8 +1002,8 @@ def main():
     os.makedirs(out, exist_ok=True)
     if options.self_test:
         return self_test(out)
-    if options.jobs > 4 or options.threads > 2:
-        parser.error("at most 4 runs of 2 threads each")
+    if options.jobs * options.threads > 12 or options.threads > 2:
+        parser.error("at most 12 threads in all, and 2 a run")
     global FINISHED_ONLY
     FINISHED_ONLY = options.finished_only
 
@@ -878,10 +1025,35 @@ def main():
                 for kind in options.checks:
                     if not (kind == "data" and MACROS[macro].get("data")):
                         failures[(macro, corner, kind)] = f"models: {error}"
+    # the wired reads run on their own model files, which add the extractions' device sizes
+    netlists = {}
+    for kind in WIRED:
+        for macro in options.macros:
+            if kind not in options.checks:
+                continue
+            path = extracted_netlist(options.extracted, macro, kind)
+            if os.path.exists(path):
+                netlists[(macro, kind)] = path
+            else:
+                for corner in wired_corners(kind, options.corners):
+                    failures[(macro, corner, kind)] = "no extraction"
+    wired_models = {}
+    if netlists:
+        for corner in options.corners:
+            try:
+                path, worst = corner_models([corner], out, sorted(set(netlists.values())), "wired")[corner]
+                wired_models[corner] = path
+                model_checks[(corner, "wired")] = worst
+            except (RunFailed, ValueError) as error:
+                for (macro, kind) in netlists:
+                    failures[(macro, corner, kind)] = f"models: {error}"
+
     # a macro whose capture runs test its data registers needs no data runs
     work = [(macro, corner, kind) for kind in options.checks for corner in options.corners
             for macro in options.macros if corner in models
-            and not (kind == "data" and MACROS[macro].get("data"))]
+            and not (kind == "data" and MACROS[macro].get("data"))
+            and (kind not in WIRED or ((macro, kind) in netlists and corner in wired_models
+                                       and corner in wired_corners(kind, options.corners)))]
     # runs that a stopped driver left going take their slots first, then the longest work
     cost = {"ff": 0, "ss": 1, "tt": 2}
     work.sort(key=lambda key: (not running(out, key, options.rounds), key[2] == "read", cost[key[1]],
@@ -892,6 +1064,15 @@ def main():
             if kind == "read":
                 future = pool.submit(read_run, macro, corner, models[corner], out, options.threads,
                                      options.timeout, log)
+            elif kind == "clock":
+                future = pool.submit(clock_run, macro, corner, models[corner], out, options.threads,
+                                     options.timeout, log, kind)
+            elif kind == "clock_wires":
+                future = pool.submit(clock_run, macro, corner, wired_models[corner], out, options.threads,
+                                     options.timeout, log, kind, netlists[(macro, kind)])
+            elif kind in WIRED:
+                future = pool.submit(read_run, macro, corner, wired_models[corner], out, options.threads,
+                                     options.timeout, log, kind, netlists[(macro, kind)])
             else:
                 future = pool.submit(capture_chain, macro, corner, models[corner], out, options.rounds,
                                      options.max_hours, options.threads, options.timeout, log, kind)
