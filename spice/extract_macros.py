@@ -130,20 +130,26 @@ def finish_netlist(raw, final, macro, pins):
     missing = [pin for pin in pins if pin not in body_nodes]
     if missing:
         raise StepFailed(f"{os.path.basename(raw)} lacks the pins {' '.join(missing[:5])}")
-    with open(final, "w") as writer:
+    # simulations may be reading the last netlist, so the new one replaces it in one step
+    with open(final + ".new", "w") as writer:
         if wrapped:
             writer.write(text)
-            return
-        title, _, body = text.partition("\n")
-        writer.write(title + "\n\n")
-        line = f".subckt {macro}"
-        for pin in pins:
-            if len(line) + len(pin) > 100:
-                writer.write(line + "\n")
-                line = "+"
-            line += " " + pin
-        writer.write(line + "\n")
-        writer.write(body.rstrip("\n") + "\n.ends\n")
+        else:
+            write_wrapped(writer, text, macro, pins)
+    os.replace(final + ".new", final)
+
+
+def write_wrapped(writer, text, macro, pins):
+    title, _, body = text.partition("\n")
+    writer.write(title + "\n\n")
+    line = f".subckt {macro}"
+    for pin in pins:
+        if len(line) + len(pin) > 100:
+            writer.write(line + "\n")
+            line = "+"
+        line += " " + pin
+    writer.write(line + "\n")
+    writer.write(body.rstrip("\n") + "\n.ends\n")
 
 
 def sizes(path):

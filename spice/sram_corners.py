@@ -240,6 +240,9 @@ def read_deck(macro, corner, models, netlist=None):
                                   edge(3) - 0.5)
                 expected[name] = ("fall", port, i)
     deck.stop = edge(3) + PERIOD - 0.1
+    # the extraction's reads at ss end after the next edge, so they get half a period more
+    if netlist is not None and corner == "ss":
+        deck.stop += PERIOD / 2
     return deck, expected
 
 
@@ -394,6 +397,10 @@ def ngspice(deck_text, folder, threads, timeout):
     log_path = os.path.join(folder, "ngspice.log")
     record_path = os.path.join(folder, "run.json")
     usage = os.path.join(folder, "usage.txt")
+    # a run stopped by hand keeps its reason in stopped.txt
+    stopped = os.path.join(folder, "stopped.txt")
+    if os.path.exists(stopped) and os.path.exists(deck_path) and open(deck_path).read() == deck_text:
+        raise RunFailed("stopped: " + open(stopped).read().strip())
     if not FINISHED_ONLY:
         wait_for_other(folder, deck_path, deck_text)
     if os.path.exists(record_path):
@@ -443,8 +450,17 @@ def wait_for_other(folder, deck_path, deck_text):
             same = handle.read() == deck_text
     except (OSError, ValueError):
         return
-    while same and os.path.exists(f"/proc/{pid}"):
+    while same and alive(pid):
         time.sleep(30)
+
+
+def alive(pid):
+    """Whether a simulator run with this process number is still going; numbers are reused."""
+    try:
+        with open(f"/proc/{pid}/cmdline", "rb") as handle:
+            return b"ngspice" in handle.read()
+    except OSError:
+        return False
 
 
 def extracted_netlist(folder, macro, kind):
@@ -467,7 +483,7 @@ def running(out, key, rounds):
     for folder in run_folders(out, key, rounds):
         try:
             with open(os.path.join(folder, "pid")) as handle:
-                if os.path.exists(f"/proc/{int(handle.read())}") and not os.path.exists(
+                if alive(int(handle.read())) and not os.path.exists(
                         os.path.join(folder, "run.json")):
                     return True
         except (OSError, ValueError):
@@ -488,8 +504,11 @@ def finished(deck_path, deck_text, usage, log_path):
     return same and complete and len(words) >= 2 and (len(words) == 2 or words[2] == "0")
 
 
-def parse(log_path, names):
-    """Every named measurement as a float, or an exception naming what is missing."""
+def parse(log_path, names, partial=False):
+    """Every named measurement as a float, or an exception naming what is missing.
+
+    With partial, the measurements that were found, those missing left out.
+    """
     with open(log_path, errors="replace") as handle:
         text = handle.read()
     found = {}
@@ -497,32 +516,44 @@ def parse(log_path, names):
         found[name.lower()] = float(value)
     failed = re.findall(r"measure\s+(\w+)\b[^\n]*?(?:failed|out of interval)", text, re.IGNORECASE)
     missing = [name for name in names if name.lower() not in found]
+    if partial:
+        return {name: found[name.lower()] for name in names if name.lower() in found}
     if failed or missing:
         listed = sorted(set(failed) | set(missing))
         raise RunFailed(f"{len(listed)} measurements missing or failed in {log_path}: {', '.join(listed[:8])}")
     return {name: found[name.lower()] for name in names}
 
 
-def read_results(deck, expected, values):
-    """Rise and fall delays over the bits of each port, after checking the words read."""
+def read_results(deck, expected, values, partial=False):
+    """Rise and fall delays over the bits of each port, after checking the words read.
+
+    With partial, a read that is still under way at the next rising edge, or after the
+    testbench's end, is counted as late for its port in place of failing the run.
+    """
     wrong = []
     result = {}
     for port in (0, 1):
         for arc in ("rise", "fall"):
-            delays = [values[name] * 1e9 for name, entry in expected.items()
-                      if entry[0] == arc and entry[1] == port]
+            names = [name for name, entry in expected.items() if entry[0] == arc and entry[1] == port]
+            delays = [values[name] * 1e9 for name in names if name in values]
             if not delays:
                 raise RunFailed(f"no {arc} delays for port {port}")
             result[f"{arc}{port}_max"] = max(delays)
             result[f"{arc}{port}_min"] = min(delays)
+            result[f"{arc}{port}_missing"] = len(names) - len(delays)
     for name, entry in expected.items():
         if entry[0] != "level":
+            continue
+        if name not in values:
+            wrong.append(f"{name} missing")
             continue
         level = values[name] / deck.vdd
         if (entry[2] == 1 and level < LEVEL_HIGH) or (entry[2] == 0 and level > LEVEL_LOW):
             wrong.append(f"{name}={values[name]:.3f}")
-    if wrong:
+    if wrong and not partial:
         raise RunFailed("words read back wrong: " + ", ".join(wrong[:8]))
+    for port in (0, 1):
+        result[f"late{port}"] = sum(1 for text in wrong if text.startswith(f"word{port}_"))
     return result
 
 
@@ -682,8 +713,9 @@ def read_run(macro, corner, models, out, threads, timeout, log, kind="read", net
     record = ngspice(deck.text(), folder, threads, timeout)
     if record["status"] != 0:
         raise RunFailed(f"{os.path.basename(folder)}: ngspice ended with status {record['status']}")
-    values = parse(os.path.join(folder, "ngspice.log"), list(expected))
-    return read_results(deck, expected, values), [record]
+    # on the extraction a slow read may end after the next edge, which the table shows
+    values = parse(os.path.join(folder, "ngspice.log"), list(expected), partial=kind in WIRED)
+    return read_results(deck, expected, values, partial=kind in WIRED), [record]
 
 
 def clock_run(macro, corner, models, out, threads, timeout, log, kind, netlist=None):
@@ -772,6 +804,16 @@ def write_table(path, command, corners, results, failures, records, model_checks
         text = failures.get((macro, corner, kind))
         return f"not run: {text}" if text else "not run"
 
+    def late(macro, corner, kind, port, arc, figure):
+        """A wired figure, with the bits that were not read by the next edge and the
+        edges that came after the testbench's end."""
+        if figure is None:
+            return reason(macro, corner, kind)
+        bits = value(macro, corner, kind, f"late{port}") or 0
+        missing = value(macro, corner, kind, f"{arc}{port}_missing") or 0
+        notes = ([f"{bits} of 64 bits late"] if bits else []) + ([f"{missing} past the end"] if missing else [])
+        return f"{figure:.3f}" + (f" ({', '.join(notes)})" if notes else "")
+
     lines = ["SRAM macro timing at three corners", "==================================", "",
              f"Generated by ``spice/sram_corners.py`` with ``{command}``. Do not edit.", "",
              "The figures come from transient runs of the kit's transistor netlists of both",
@@ -817,7 +859,9 @@ def write_table(path, command, corners, results, failures, records, model_checks
               "but not the wires' resistance (extract_macros.py and README.rst). The kit update",
               "column uses an extraction with the update's wire capacitance on met1 to met4, at",
               "ss for the read and at ff for the precharge. The ratio divides the figure with",
-              "wires by the figure without them.", ""]
+              "wires by the figure without them. Each port reads 64 bits in two cycles, and a bit",
+              "is late when it has not reached its level 0.2 ns before the next rising edge. An",
+              "edge past the end came after the testbench stopped, so the figure leaves it out.", ""]
     rows = []
     for macro in MACROS:
         for port in (1, 0):
@@ -827,8 +871,8 @@ def write_table(path, command, corners, results, failures, records, model_checks
                     wired = value(macro, corner, "wires", f"{arc}{port}_{which}")
                     update = value(macro, corner, "wires_eco", f"{arc}{port}_{which}")
                     row = [macro, str(port), text, corner, cell(bare, reason(macro, corner, "read")),
-                           cell(wired, reason(macro, corner, "wires")), ratio(wired, bare)]
-                    row.append(cell(update, reason(macro, corner, "wires_eco"))
+                           late(macro, corner, "wires", port, arc, wired), ratio(wired, bare)]
+                    row.append(late(macro, corner, "wires_eco", port, arc, update)
                                if corner in wired_corners("wires_eco", corners) else "-")
                     rows.append(row)
     lines += grid(["Macro", "Port", "Delay (ns)", "Corner", "Without wires", "With wires", "Ratio",
