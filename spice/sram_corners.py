@@ -397,10 +397,15 @@ def ngspice(deck_text, folder, threads, timeout):
     log_path = os.path.join(folder, "ngspice.log")
     record_path = os.path.join(folder, "run.json")
     usage = os.path.join(folder, "usage.txt")
-    # a run stopped by hand keeps its reason in stopped.txt
+    # a run stopped by hand keeps its reason in stopped.txt, until a changed deck runs there
     stopped = os.path.join(folder, "stopped.txt")
-    if os.path.exists(stopped) and os.path.exists(deck_path) and open(deck_path).read() == deck_text:
-        raise RunFailed("stopped: " + open(stopped).read().strip())
+    if os.path.exists(stopped) and os.path.exists(deck_path):
+        reason = open(stopped).read().strip()
+        if open(deck_path).read() == deck_text:
+            raise RunFailed("stopped: " + reason)
+        if FINISHED_ONLY:
+            raise RunFailed("stopped, with the testbench before its last change: " + reason)
+        os.remove(stopped)
     if not FINISHED_ONLY:
         wait_for_other(folder, deck_path, deck_text)
     if os.path.exists(record_path):
