@@ -236,19 +236,29 @@ clock-report: final
 # precharge at ff with the early variation. A negative margin fails, and every
 # mode and corner runs even when one fails.
 SRAM_OUT := $(BUILD)/sram_margins
-SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 3.515 sky130_sram_1kbyte_1rw1r_32x256_8 3.270
+# The reads at ss are those of the macros' layout extractions (spice/sram_corners.rst):
+# the 32x256 macro's slowest bit, and for the 32x512 macro, whose runs on the
+# extraction would take about five hours, its read without wires times the 32x256
+# macro's ratio with wires to without (7.919 / 3.270), an estimate. The precharges at
+# ff are those without wires, which are the faster ones at tt, where both were measured
+# with the read in time.
+SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 8.52 sky130_sram_1kbyte_1rw1r_32x256_8 7.919
 SRAM_FF_PRECHARGE := sky130_sram_2kbyte_1rw1r_32x512_8 2.214 sky130_sram_1kbyte_1rw1r_32x256_8 1.293
-# At ss the SRAM input registers need up to 0.351 ns of hold (spice/sram_corners.rst),
-# which the constraints' 0.44 ns of uncertainty at the SRAM clock pins covers only
-# with 0.02 ns more slack (0.351 + 0.056 + 0.05 - 0.44, rounded up). Release 1.3
-# held 0.67 ns here, from an earlier bracket of 0.333 to 1.000 ns at one chip select.
-SRAM_SS_HOLD_NEED := 0.02
-# $(1) database, $(2) folder of its extraction, $(3) folder of the cell Liberty files, $(4) report folder
+# The input registers need up to 0.351 ns of hold at ss and 0.214 ns at ff without
+# wires. The extraction's wires delay their clock by up to 0.125 ns at ss and 0.055 ns
+# at ff, and the resistance left out adds at most 0.098 ns. The constraints' 0.44 ns of
+# uncertainty at the SRAM clock pins covers a need of 0.334 ns, so hold into the SRAM
+# inputs must keep the rest: 0.351 + 0.125 + 0.098 + 0.056 + 0.05 - 0.44 at ss and
+# 0.214 + 0.055 + 0.098 + 0.056 + 0.05 - 0.44 at ff, rounded up.
+SRAM_SS_HOLD_NEED := 0.24
+SRAM_FF_HOLD_NEED := 0.04
+# $(1) database, $(2) folder of its extraction, $(3) folder of the cell Liberty files, $(4) report folder,
+# $(5) simulated read at ss, $(6) simulated precharge at ff
 sram_margins = rm -rf $(4) && mkdir -p $(4); status=0; \
   for mode in func shift; do for corner in $(TIMING_CORNERS); do \
-    SRAM_SIMULATED_READ="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_READ)')" SRAM_READ_VARIATION=1.05 \
-    SRAM_SIMULATED_PRECHARGE="$$([ $$corner = ff_n40C_1v95 ] && echo '$(SRAM_FF_PRECHARGE)')" SRAM_PRECHARGE_VARIATION=0.95 \
-    SRAM_HOLD_NEED="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_HOLD_NEED)')" \
+    SRAM_SIMULATED_READ="$$([ $$corner = ss_100C_1v60 ] && echo '$(5)')" SRAM_READ_VARIATION=1.05 \
+    SRAM_SIMULATED_PRECHARGE="$$([ $$corner = ff_n40C_1v95 ] && echo '$(6)')" SRAM_PRECHARGE_VARIATION=0.95 \
+    SRAM_HOLD_NEED="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_HOLD_NEED)' || echo '$(SRAM_FF_HOLD_NEED)')" \
     ODB=$(1) MODE=$$mode SDC=constraints/$$mode.sdc CORNER=$$corner \
     LIBS="$(3)/sky130_fd_sc_hd__$$corner.lib $(SRAM_COPY_LIBS)" \
     SPEF=$(2)/timing_$${mode}_$$corner.spef REPORT=$(4)/$${mode}_$$corner.txt \
@@ -258,7 +268,7 @@ sram_margins = rm -rf $(4) && mkdir -p $(4); status=0; \
   done; done; exit $$status
 
 sram-margins: final
-	$(call sram_margins,$(RESULTS)/6_final.odb,$(FINAL_OUT),$(KIT)/sky130_fd_sc_hd/lib,$(SRAM_OUT))
+	$(call sram_margins,$(RESULTS)/6_final.odb,$(FINAL_OUT),$(KIT)/sky130_fd_sc_hd/lib,$(SRAM_OUT),$(SRAM_SS_READ),$(SRAM_FF_PRECHARGE))
 
 # least hold slack by class of path (within and between the clock domains, SRAM
 # pins, clock gate enables, scan, resets and ports), both modes and corners, from
@@ -379,10 +389,16 @@ signoff: final
 # committed; finished runs under build/spice are not repeated.
 SPICE_JOBS ?= 4
 SPICE_THREADS ?= 2
-.PHONY: sram-spice
+.PHONY: sram-spice sram-extract
 sram-spice:
 	python3 spice/sram_corners.py --out $(BUILD)/spice --table spice/sram_corners.rst \
-	  --jobs $(SPICE_JOBS) --threads $(SPICE_THREADS)
+	  --extracted $(BUILD)/spice/extracted --jobs $(SPICE_JOBS) --threads $(SPICE_THREADS)
+
+# both macros' layout extracted with its capacitance, and with the kit update's,
+# for the testbenches on the layout (about an hour)
+sram-extract:
+	python3 spice/extract_macros.py --out $(BUILD)/spice/extracted --no-resistance
+	python3 spice/extract_macros.py --out $(BUILD)/spice/extracted --no-resistance --kit-update
 
 # picture of the placed design
 # The viewer draws no cells at more than about 2 um a pixel, so the die needs

@@ -119,8 +119,13 @@ eco-hold-classes: $(ECO_OUT)/work/eco.odb
 
 # the SRAM margins of the frozen layout, on the repaired one with the patched
 # Liberty files and its extraction under the patched rules
+# The kit update's wire capacitance slows the 32x256 macro's read at ss from 7.919 to
+# 8.718 ns (spice/sram_corners.rst), and the 32x512 macro's is scaled alike (3.515 ns
+# without wires times 8.718 / 3.270), an estimate.
+ECO_SRAM_SS_READ = sky130_sram_2kbyte_1rw1r_32x512_8 9.38 sky130_sram_1kbyte_1rw1r_32x256_8 8.718
+ECO_SRAM_FF_PRECHARGE = $(SRAM_FF_PRECHARGE)
 eco-sram-margins: $(ECO_OUT)/work/eco.odb
-	$(call sram_margins,$<,$(ECO_OUT)/reports,$(ECO_LIB_DIR),$(ECO_CHECKS_OUT)/sram_margins)
+	$(call sram_margins,$<,$(ECO_OUT)/reports,$(ECO_LIB_DIR),$(ECO_CHECKS_OUT)/sram_margins,$(ECO_SRAM_SS_READ),$(ECO_SRAM_FF_PRECHARGE))
 
 eco-floorplan-check: $(ECO_OUT)/final/$(ECO_NAME).def
 	@$(call keep_report,python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
