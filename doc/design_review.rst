@@ -295,9 +295,11 @@ with the fix that followed.
      - Derates not changed: the view is the kit's model of the macro, and a derate of
        about 11 would time its slowest load point past the half cycle. Every read path
        is timed again with the simulated ss read in place of the view's, and the least
-       margin stands as an estimate among the open items.
+       margin stands as an estimate among the open items. Since run 026 the simulated
+       read is that of the macros' layout extraction, which misses the half cycle at ss,
+       an open item of its own.
      - ``make sram-margins`` (0.54 ns from a column bank, 1.33 ns from a 32x512 macro),
-       run 016
+       run 016; with the wires -3.266 ns from a column bank, run 026
    * - SRAM check values
      - The macros' setup and hold values at the address and chip select stay at the
        typical view's. Scaled like the read, setup at ss would grow by about 0.09 ns and

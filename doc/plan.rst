@@ -882,6 +882,38 @@ clocked early (section SRAM port clocks), run 021 keeps 1.62 ns from a column ba
 against 0.68 ns). These are estimates: the netlists have no layout parasitics, so the
 real reads are slower still.
 
+Run 026 extracted both macros from the kit's layout with their wire capacitance and
+junction areas (``make sram-extract``), matched the extractions to the kit's netlists,
+and ran the same read testbench on them (spice/sram_corners.rst). The kit's netlists
+give the transistors no junction area and the nets no wire, so their bit lines carry
+almost no capacitance, and with the wires the 32x256 macro reads in 4.31 to 5.04 ns at
+tt and 6.75 to 7.92 ns at ss, about twice as slowly. At ss every bit that reads 1 rises
+after the next rising edge, so the macro does not meet the half cycle at 76.8 MHz.
+Taken into ``make sram-margins`` (7.919 ns for the 32x256 macro, and 8.52 ns for
+the 32x512, its read without wires times the 32x256 macro's ratio, since its own runs
+on the extraction would take about five hours), the read paths at ss fall to -3.266 ns
+from a column bank and -3.388 ns from a 32x512 macro. The wires' slow-to-typical ratio
+of the 32x256 read is 1.65 (1.73 with the variation), which its late derate of 1.91 covers; the 32x512 ratio
+with wires and both fast ratios are not measured, so the derates stay.
+
+The data is valid at a capture register from the macro's falling edge plus the read
+until the macro's next rising edge plus the precharge. An earlier SRAM clock or a later
+capture clock moves the capture within that window at every corner at once, and a
+clock path's delay at ss is 2.4 to 2.7 times that at ff (``make clock-report``: the
+SRAM pins' advance is 0.998 ns at ss and 0.412 ns at ff). The 3.3 ns missing at ss would
+cost 1.2 to 1.4 ns at ff, where the capture holds past the precharge without wires by
+0.660 ns. The wires slow the precharge too (1.3 to 1.7 times at tt), which may leave
+the room, but the runs at ff on the extraction would take more than three hours each
+and were stopped. The fix, an earlier SRAM clock or a later capture where that figure
+allows it, or else a change to how the block reads its SRAMs, waits for it, and so
+does release 1.4.
+
+The late kit update raises the capacitance of met1 to met4, which the macros' wires
+use as much as the block's, so it reaches their reads too. An extraction with the
+update's capacitance gives the 32x256 macro's read at ss 8.718 ns, and the ECO
+version's check (``make eco-sram-margins``) takes it, with the 32x512 read scaled
+alike (9.38 ns). Its read paths fall to -4.057 and -4.017 ns.
+
 The view gives no precharge arc. ``dout`` changes after the rising edge that captures
 it, at least 1.23 ns later at ff with the variation (32x256, whose precharge is the
 faster one at tt and ss). In release 1.2 the capture registers' clocks arrived within
@@ -928,6 +960,15 @@ with the 0.44 ns, and 0.831 ns at ss, with 697 hold buffers in the whole block. 
 least path at both corners ends on a column bank's data pin (a 32x256 macro), whose
 simulated need at ff is 0.196 ns: against that need, in place of the view's -0.056 ns
 and the 0.44 ns, it keeps 0.259 ns (run 025).
+
+The macros' wires also delay the clock net of their input registers: on the
+extractions by up to 0.125 ns at ss and 0.055 ns at ff, which adds to the need at
+the pins, since the data pins reach the registers through short wires. The resistance,
+which the extraction leaves out, adds at most the clock net's lumped resistance times
+its capacitance, 0.098 ns. ``make sram-margins`` therefore holds 0.24 ns more than the
+0.44 ns at ss (0.351 + 0.125 + 0.098 + 0.056 + 0.05 - 0.44) and 0.04 ns at ff
+(0.214 + 0.055 + 0.098 + 0.056 + 0.05 - 0.44), rounded up, and both versions meet it
+in both modes (run 026).
 
 The late kit update bans the dlygate4sd, dlymetal6s and clkdlybuf4s families and the
 drive-1 a2111oi, o2111ai and a41oi cells, and raises wire capacitance on met1 to met4.

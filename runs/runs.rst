@@ -76,7 +76,9 @@ Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorp
 020-sram-early-clocks.rst, 021-signoff-early-clocks.rst (runs 021 and 022),
 023-release-1.3.rst, 024-sram-capture-rounds.rst and 025-sram-data-registers.rst
 (transistor-level SRAM capture and the own SRAM check on the layout of run 021; no
-layout run). Runs
+layout run), and 026-sram-layout-extraction.rst (the SRAM macros extracted from their
+layout and simulated with their wires, and the SRAM margin check on both versions in
+both modes, on the layouts of runs 021 and 022; no layout run). Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
