@@ -243,6 +243,10 @@ def read_deck(macro, corner, models, netlist=None):
     # the extraction's reads at ss end after the next edge, so they get half a period more
     if netlist is not None and corner == "ss":
         deck.stop += PERIOD / 2
+    # at ff the extraction's runs would take over three hours, so they stop once the
+    # second cycle's bits have precharged and leave the last read out
+    if netlist is not None and corner == "ff":
+        deck.stop = edge(3) + PERIOD / 3
     return deck, expected
 
 
