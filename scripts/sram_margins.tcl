@@ -82,10 +82,11 @@ if {[info exists ::env(SRAM_SIMULATED_READ)] && $::env(SRAM_SIMULATED_READ) ne "
     foreach pin $outputs {
         set inst [get_cells -of_objects $pin]
         set master [get_property $inst ref_name]
-        if {![dict exists $::env(SRAM_SIMULATED_READ) $master]} {
-            fail "no simulated read for $master"
+        set figure "$master/[string index [get_property $pin lib_pin_name] 4]"
+        if {![dict exists $::env(SRAM_SIMULATED_READ) $figure]} {
+            fail "no simulated read for $figure"
         }
-        set read [expr {[dict get $::env(SRAM_SIMULATED_READ) $master] * $variation}]
+        set read [expr {[dict get $::env(SRAM_SIMULATED_READ) $figure] * $variation}]
         set clock [get_pins "[get_full_name $inst]/clk[string index [get_property $pin lib_pin_name] 4]"]
         set launch [get_property $clock arrival_max_fall]
         if {$launch eq ""} {
@@ -97,9 +98,10 @@ if {[info exists ::env(SRAM_SIMULATED_READ)] && $::env(SRAM_SIMULATED_READ) ne "
             set path [lindex $paths 0]
             set timed [expr {[get_property $pin arrival_max_$edge] - $launch}]
             set slack [expr {[get_property $path slack] + $timed - $read}]
-            if {![dict exists $rebased $master] || $slack < [lindex [dict get $rebased $master] 0]} {
-                dict set rebased $master [list $slack [get_full_name $pin] \
-                    [get_full_name [get_property $path endpoint]] $timed $read]
+            set key "[get_full_name $inst] port [string index [get_property $pin lib_pin_name] 4]"
+            if {![dict exists $rebased $key] || $slack < [lindex [dict get $rebased $key] 0]} {
+                dict set rebased $key [list $slack [get_full_name $pin] \
+                    [get_full_name [get_property $path endpoint]] $timed $read $master]
             }
         }
     }
@@ -122,10 +124,11 @@ if {[info exists ::env(SRAM_SIMULATED_PRECHARGE)] && $::env(SRAM_SIMULATED_PRECH
     foreach pin $outputs {
         set inst [get_cells -of_objects $pin]
         set master [get_property $inst ref_name]
-        if {![dict exists $::env(SRAM_SIMULATED_PRECHARGE) $master]} {
-            fail "no simulated precharge for $master"
+        set figure "$master/[string index [get_property $pin lib_pin_name] 4]"
+        if {![dict exists $::env(SRAM_SIMULATED_PRECHARGE) $figure]} {
+            fail "no simulated precharge for $figure"
         }
-        set precharge [expr {[dict get $::env(SRAM_SIMULATED_PRECHARGE) $master] * $variation}]
+        set precharge [expr {[dict get $::env(SRAM_SIMULATED_PRECHARGE) $figure] * $variation}]
         set clock [get_pins "[get_full_name $inst]/clk[string index [get_property $pin lib_pin_name] 4]"]
         set edge_at_macro [get_property $clock arrival_min_rise]
         if {$edge_at_macro eq ""} {
@@ -154,9 +157,10 @@ if {[info exists ::env(SRAM_SIMULATED_PRECHARGE)] && $::env(SRAM_SIMULATED_PRECH
             set hold [expr {$hold - $period}]
         }
         set slack [expr {$edge_at_macro + $precharge + $wire - $capture - $hold}]
-        if {![dict exists $precharged $master] || $slack < [lindex [dict get $precharged $master] 0]} {
-            dict set precharged $master [list $slack [get_full_name $pin] \
-                [get_full_name [get_property $path endpoint]] $precharge [expr {$capture - $edge_at_macro}]]
+        set key "[get_full_name $inst] port [string index [get_property $pin lib_pin_name] 4]"
+        if {![dict exists $precharged $key] || $slack < [lindex [dict get $precharged $key] 0]} {
+            dict set precharged $key [list $slack [get_full_name $pin] \
+                [get_full_name [get_property $path endpoint]] $precharge [expr {$capture - $edge_at_macro}] $master]
         }
     }
     if {[dict size $precharged] == 0} {
@@ -170,13 +174,13 @@ foreach row $rows {
     lassign $row label slack from to
     puts $file [format "%-30s %8.3f  %s -> %s" $label $slack $from $to]
 }
-dict for {master row} $rebased {
-    lassign $row slack from to timed read
+dict for {key row} $rebased {
+    lassign $row slack from to timed read master
     puts $file [format "%-30s %8.3f  %s -> %s, %s read %.3f ns simulated against %.3f timed (estimate)" \
         "setup out, simulated read" $slack $from $to $master $read $timed]
 }
-dict for {master row} $precharged {
-    lassign $row slack from to precharge skew
+dict for {key row} $precharged {
+    lassign $row slack from to precharge skew master
     puts $file [format "%-30s %8.3f  %s -> %s, %s precharge %.3f ns simulated, capture clock %.3f ns after the macro's (estimate)" \
         "hold past the precharge" $slack $from $to $master $precharge $skew]
 }
@@ -194,9 +198,9 @@ foreach row $rows {
     }
 }
 foreach {table label} [list $rebased "setup out, simulated read" $precharged "hold past the precharge"] {
-    dict for {master row} $table {
+    dict for {key row} $table {
         if {[lindex $row 0] < 0} {
-            lappend negative "$label ($master)"
+            lappend negative "$label ($key)"
         }
     }
 }
