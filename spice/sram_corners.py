@@ -554,7 +554,7 @@ def read_results(deck, expected, values, partial=False):
         if entry[0] != "level":
             continue
         if name not in values:
-            wrong.append(f"{name} missing")
+            wrong.append(f"{name} past the end")
             continue
         level = values[name] / deck.vdd
         if (entry[2] == 1 and level < LEVEL_HIGH) or (entry[2] == 0 and level > LEVEL_LOW):
@@ -562,7 +562,9 @@ def read_results(deck, expected, values, partial=False):
     if wrong and not partial:
         raise RunFailed("words read back wrong: " + ", ".join(wrong[:8]))
     for port in (0, 1):
-        result[f"late{port}"] = sum(1 for text in wrong if text.startswith(f"word{port}_"))
+        mine = [text for text in wrong if text.startswith(f"word{port}_")]
+        result[f"unsampled{port}"] = sum(1 for text in mine if text.endswith("past the end"))
+        result[f"late{port}"] = len(mine) - result[f"unsampled{port}"]
     return result
 
 
@@ -819,8 +821,11 @@ def write_table(path, command, corners, results, failures, records, model_checks
         if figure is None:
             return reason(macro, corner, kind)
         bits = value(macro, corner, kind, f"late{port}") or 0
+        unsampled = value(macro, corner, kind, f"unsampled{port}") or 0
         missing = value(macro, corner, kind, f"{arc}{port}_missing") or 0
-        notes = ([f"{bits} of 64 bits late"] if bits else []) + ([f"{missing} past the end"] if missing else [])
+        notes = ([f"{bits} of {64 - unsampled} bits late"] if bits else []) + \
+                ([f"{missing} past the end"] if missing else []) + \
+                ([f"{unsampled} bits due after the end"] if unsampled else [])
         return f"{figure:.3f}" + (f" ({', '.join(notes)})" if notes else "")
 
     lines = ["SRAM macro timing at three corners", "==================================", "",
@@ -870,7 +875,9 @@ def write_table(path, command, corners, results, failures, records, model_checks
               "ss for the read and at ff for the precharge. The ratio divides the figure with",
               "wires by the figure without them. Each port reads 64 bits in two cycles, and a bit",
               "is late when it has not reached its level 0.2 ns before the next rising edge. An",
-              "edge past the end came after the testbench stopped, so the figure leaves it out.", ""]
+              "edge past the end came after the testbench stopped, so the figure leaves it out.",
+              "At ss the testbench runs half a period longer, and at ff it stops a third of a",
+              "period after the last edge but one, so the second read's bits are due after the end.", ""]
     rows = []
     for macro in MACROS:
         for port in (1, 0):
