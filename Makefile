@@ -16,6 +16,21 @@ SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 SRAM_KIT_LIBS := $(foreach name,$(SRAM_NAMES),$(KIT)/sky130_sram_macros/lib/$(name)_TT_1p8V_25C.lib)
 SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
+# The macros' simulated read at ss and precharge at ss and ff, by port, which the
+# clock tree stage and the SRAM margins take (spice/sram_corners.rst). The 32x256
+# macro's are those of its layout extraction: the slowest bit's read and the
+# fastest bit's precharge. The 32x512 macro's runs on the extraction would take
+# about five hours, so its read at ss is its read without wires times the 32x256
+# macro's ratio with wires to without on the same port (2.787 on port 0, 2.344 on
+# port 1), and its precharges are the 32x256 macro's with wires at ss and its own
+# without wires at ff, the earlier of the two in each case. All are estimates.
+export SRAM_SS_READ := sky130_sram_1kbyte_1rw1r_32x256_8/0 7.919 sky130_sram_1kbyte_1rw1r_32x256_8/1 7.666 \
+                       sky130_sram_2kbyte_1rw1r_32x512_8/0 8.53 sky130_sram_2kbyte_1rw1r_32x512_8/1 8.24
+export SRAM_SS_PRECHARGE := sky130_sram_1kbyte_1rw1r_32x256_8/0 3.458 sky130_sram_1kbyte_1rw1r_32x256_8/1 3.281 \
+                            sky130_sram_2kbyte_1rw1r_32x512_8/0 3.458 sky130_sram_2kbyte_1rw1r_32x512_8/1 3.281
+export SRAM_FF_PRECHARGE := sky130_sram_1kbyte_1rw1r_32x256_8/0 2.082 sky130_sram_1kbyte_1rw1r_32x256_8/1 1.661 \
+                            sky130_sram_2kbyte_1rw1r_32x512_8/0 2.340 sky130_sram_2kbyte_1rw1r_32x512_8/1 2.214
+
 BUILD := build
 STAMPS := $(BUILD)/stamps
 KIT_COPY := $(BUILD)/kit
@@ -53,7 +68,7 @@ FINAL_INPUTS := flow/report_stage.tcl flow/gds_final.py
 SYNTH_STAMP := $(STAMPS)/synth-$(call hash,$(SYNTH_INPUTS))
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call hash,$(FLOORPLAN_INPUTS))
 PLACE_STAMP := $(STAMPS)/place-$(call hash,$(FLOORPLAN_STAMP) $(PLACE_INPUTS) $(RESULTS)/2_floorplan.odb)
-CTS_STAMP := $(STAMPS)/cts-$(call hash,$(PLACE_STAMP) $(CTS_INPUTS) $(RESULTS)/3_place.odb)
+CTS_STAMP := $(STAMPS)/cts-$(call hash,$(PLACE_STAMP) $(CTS_INPUTS) $(RESULTS)/3_place.odb $(SRAM_SS_READ) $(SRAM_SS_PRECHARGE) $(SRAM_FF_PRECHARGE))
 ROUTE_STAMP := $(STAMPS)/route-$(call hash,$(CTS_STAMP) $(ROUTE_INPUTS) $(RESULTS)/4_cts.odb)
 FINAL_STAMP := $(STAMPS)/final-$(call hash,$(ROUTE_STAMP) $(FINAL_INPUTS) $(RESULTS)/5_route.odb)
 
@@ -232,18 +247,10 @@ clock-report: final
 # both modes at both corners, from a final database and its extraction
 # At the slow corner the read paths are timed again with the slowest simulated
 # read of each macro at ss (spice/sram_corners.rst) and the late variation, and
-# at the fast corner each read capture holds past the fastest simulated
-# precharge at ff with the early variation. A negative margin fails, and every
-# mode and corner runs even when one fails.
+# at both corners each read capture holds past the fastest simulated
+# precharge at that corner with the early variation. A negative margin fails,
+# and every mode and corner runs even when one fails.
 SRAM_OUT := $(BUILD)/sram_margins
-# The reads at ss are those of the macros' layout extractions (spice/sram_corners.rst):
-# the 32x256 macro's slowest bit, and for the 32x512 macro, whose runs on the
-# extraction would take about five hours, its read without wires times the 32x256
-# macro's ratio with wires to without (7.919 / 3.270), an estimate. The precharges at
-# ff are those without wires, which are the faster ones at tt, where both were measured
-# with the read in time.
-SRAM_SS_READ := sky130_sram_2kbyte_1rw1r_32x512_8 8.52 sky130_sram_1kbyte_1rw1r_32x256_8 7.919
-SRAM_FF_PRECHARGE := sky130_sram_2kbyte_1rw1r_32x512_8 2.214 sky130_sram_1kbyte_1rw1r_32x256_8 1.293
 # The input registers need up to 0.351 ns of hold at ss and 0.214 ns at ff without
 # wires. The extraction's wires delay their clock by up to 0.125 ns at ss and 0.055 ns
 # at ff, and the resistance left out adds at most 0.098 ns. The constraints' 0.44 ns of
@@ -253,11 +260,11 @@ SRAM_FF_PRECHARGE := sky130_sram_2kbyte_1rw1r_32x512_8 2.214 sky130_sram_1kbyte_
 SRAM_SS_HOLD_NEED := 0.24
 SRAM_FF_HOLD_NEED := 0.04
 # $(1) database, $(2) folder of its extraction, $(3) folder of the cell Liberty files, $(4) report folder,
-# $(5) simulated read at ss, $(6) simulated precharge at ff
+# $(5) simulated read at ss, $(6) simulated precharge at ff, $(7) simulated precharge at ss
 sram_margins = rm -rf $(4) && mkdir -p $(4); status=0; \
   for mode in func shift; do for corner in $(TIMING_CORNERS); do \
     SRAM_SIMULATED_READ="$$([ $$corner = ss_100C_1v60 ] && echo '$(5)')" SRAM_READ_VARIATION=1.05 \
-    SRAM_SIMULATED_PRECHARGE="$$([ $$corner = ff_n40C_1v95 ] && echo '$(6)')" SRAM_PRECHARGE_VARIATION=0.95 \
+    SRAM_SIMULATED_PRECHARGE="$$([ $$corner = ff_n40C_1v95 ] && echo '$(6)' || echo '$(7)')" SRAM_PRECHARGE_VARIATION=0.95 \
     SRAM_HOLD_NEED="$$([ $$corner = ss_100C_1v60 ] && echo '$(SRAM_SS_HOLD_NEED)' || echo '$(SRAM_FF_HOLD_NEED)')" \
     ODB=$(1) MODE=$$mode SDC=constraints/$$mode.sdc CORNER=$$corner \
     LIBS="$(3)/sky130_fd_sc_hd__$$corner.lib $(SRAM_COPY_LIBS)" \
@@ -268,7 +275,7 @@ sram_margins = rm -rf $(4) && mkdir -p $(4); status=0; \
   done; done; exit $$status
 
 sram-margins: final
-	$(call sram_margins,$(RESULTS)/6_final.odb,$(FINAL_OUT),$(KIT)/sky130_fd_sc_hd/lib,$(SRAM_OUT),$(SRAM_SS_READ),$(SRAM_FF_PRECHARGE))
+	$(call sram_margins,$(RESULTS)/6_final.odb,$(FINAL_OUT),$(KIT)/sky130_fd_sc_hd/lib,$(SRAM_OUT),$(SRAM_SS_READ),$(SRAM_FF_PRECHARGE),$(SRAM_SS_PRECHARGE))
 
 # least hold slack by class of path (within and between the clock domains, SRAM
 # pins, clock gate enables, scan, resets and ports), both modes and corners, from

@@ -77,20 +77,35 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # SRAM clock gates take their clock this far ahead of their leaf, at the slow
-# corner, through a small buffer on the upper net and larger ones every
-# SRAM_CLOCK_SEGMENT um on the way to the gate, each taken as SRAM_CLOCK_STAGE
-# ns of the advance (sram_clock.tcl)
-export SRAM_CLOCK_ADVANCE = 1.2
+# corner, or from the net that gains most, through a small buffer on the upper
+# net and larger ones every SRAM_CLOCK_SEGMENT um on the way to the gate, each
+# taken as SRAM_CLOCK_STAGE ns of the advance, and gates within
+# SRAM_CLOCK_SHARE_DISTANCE um of a moved one share its branch (sram_clock.tcl).
+# Taken from the root net itself (0 top levels), nine more branches crossed the
+# channels between the lower banks and global routing overflowed there.
+export SRAM_CLOCK_ADVANCE = 3.0
 export SRAM_CLOCK_TAP_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export SRAM_CLOCK_SEGMENT = 500
 export SRAM_CLOCK_STAGE = 0.15
 export SRAM_CLOCK_TOP_LEVELS = 1
+export SRAM_CLOCK_SHARE_DISTANCE = 500
+# read capture registers clocked later by clock buffers ahead of their gates
+# (sram_clock.tcl)
+# The hold past the precharge at ff fell by up to 0.13 ns from these estimates to
+# the routed extraction, so it keeps 0.3 ns here.
+export SRAM_CAPTURE_BUFFER = sky130_fd_sc_hd__clkbuf_1
+export SRAM_CAPTURE_GUARD = 0.15
+export SRAM_CAPTURE_FAST_GUARD = 0.3
+export SRAM_CAPTURE_MAX_BUFFERS = 32
+export SRAM_CAPTURE_CARRY_DEPTH = 3
+export SRAM_CAPTURE_CARRY_BUFFER = sky130_fd_sc_hd__clkbuf_1
 
 # repair, at both corners
 # Hold is repaired with 0.1 ns in hand, which the extracted wires of the fast
-# corner take up in part.
-export SETUP_SLACK_MARGIN = 0
+# corner take up in part. With the delayed read captures, setup repaired to 0
+# ended at +0.006 ns on the flow's extraction, so it keeps 0.1 ns in hand too.
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 # Design repair leaves 10% of the slew limit in hand. Repaired to just under the
 # limit on the global routes, four nets of the layout with the SRAMs' corner

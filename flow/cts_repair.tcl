@@ -78,6 +78,8 @@ detailed_placement
 source [file join [file dirname [info script]] sram_clock.tcl]
 sram_clock_advance $::env(SRAM_CLOCK_ADVANCE)
 estimate_parasitics -placement
+sram_capture_delay
+estimate_parasitics -placement
 source [file join [file dirname [info script]] shift_mode.tcl]
 add_shift_mode -placement
 

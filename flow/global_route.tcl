@@ -19,9 +19,14 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 # memory, among the channel input's nets, a scan enable branch and the
 # estimate memory's gated clock, its tracks free once more, so met2 keeps 0.20.
 # A region adjustment of that strip alone overflowed 66 edges along the die's
-# edge.
+# edge. With the delayed SRAM read captures and their hold buffers, single
+# horizontal edges went one track over near (1,065, 600) um, among the lanes' output
+# nets and the column banks' clocks, up to a met1 adjustment of 0.25, so met1
+# keeps 0.20. With the read captures' scan paths kept together one vertical edge
+# then went a track over near (1,585, 1,010) um at a met2 adjustment of 0.20, its
+# tracks free, so met2 keeps 0.15.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.10

@@ -66,6 +66,54 @@ proc serpentine {insts stripes} {
     return $order
 }
 
+# The read capture registers of an SRAM port are clocked late, behind their own
+# gate (sram_clock.tcl), so each scan path into them from an earlier-clocked
+# flop needs about that delay of hold padding in shift. The registers behind
+# one such gate follow one another in a chain, so that only the first of them
+# takes a path from elsewhere. A group is the flip-flops that a macro's data
+# outputs reach through buffers, by the net on their clock pins.
+set ::capture_groups [dict create]
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} continue
+                set inst [$sink getInst]
+                if {[$inst findITerm SCD] ne "NULL" && [[$sink getMTerm] getName] eq "D"} {
+                    dict set ::capture_groups $inst [[$inst findITerm CLK] getNet]
+                } elseif {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+}
+utl::info FLW 738 "[dict size $::capture_groups] SRAM read capture flip-flops kept together in their chains"
+
+proc gather {order} {
+    set result {}
+    set done [dict create]
+    foreach inst $order {
+        if {[dict exists $done $inst]} continue
+        if {![dict exists $::capture_groups $inst]} {
+            lappend result $inst
+            continue
+        }
+        set clock [dict get $::capture_groups $inst]
+        foreach other $order {
+            if {[dict exists $::capture_groups $other] && [dict get $::capture_groups $other] eq $clock} {
+                lappend result $other
+                dict set done $other 1
+            }
+        }
+    }
+    return $result
+}
+
 # scan flip-flops by clock domain
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -131,7 +179,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set part [lmap item [lrange $columns $start [expr {$start + $want - 1}]] { lindex $item 0 }]
     incr start $want
-    lappend chains [list $head [serpentine $part 4]]
+    lappend chains [list $head [gather [serpentine $part 4]]]
 }
 
 # scan_out is tied low in the RTL: free each port of its tie

@@ -85,6 +85,7 @@ proc sram_clock_advance {advance} {
         utl::error FLW 791 "no SRAM clock gate found"
     }
     set moved 0
+    set chains {}
     foreach gate $gates {
         set clock_pin [$gate findITerm CLK]
         set leaf [$clock_pin getNet]
@@ -155,6 +156,23 @@ proc sram_clock_advance {advance} {
         # register below it. The buffers stand at most SRAM_CLOCK_SEGMENT um
         # apart on the way to the gate, which keeps the clock slew within
         # limits.
+        # Gates side by side, such as the two ports of one macro, share one
+        # chain, which halves the long clock wires across the die.
+        set shared ""
+        foreach {net other} $chains {
+            if {$net eq $chosen && [distance $other $gate] < $::env(SRAM_CLOCK_SHARE_DISTANCE)} {
+                set shared $other
+                break
+            }
+        }
+        if {$shared ne ""} {
+            $clock_pin disconnect
+            $clock_pin connect [[$shared findITerm CLK] getNet]
+            utl::info FLW 815 "[$gate getName] shares the clock chain of [$shared getName]"
+            incr moved
+            continue
+        }
+        lappend chains $chosen $gate
         set from [[nearest_sink $chosen $gate] getBBox]
         set to [$gate getBBox]
         set x0 [expr {[$from xCenter] / double($dbu)}]
@@ -182,4 +200,366 @@ proc sram_clock_advance {advance} {
             [$gate getName] [$chosen getName] [expr {$start - $chosen_arrival}]]
     }
     utl::info FLW 794 "$moved SRAM clock gates moved up the tree"
+}
+
+# The macros' read with their layout's wires is far slower than the view's, and
+# at ss ends after the next rising edge. Each read capture register then has to
+# sample later than the edge that the macro sees, but before the macro's next
+# precharge pulls dout low. The capture registers of each port sit behind a
+# clock gate of their own, so clock buffers go in series ahead of that gate,
+# timed with the simulated figures of the macro's port (SRAM_SS_READ with the
+# late variation, SRAM_SS_PRECHARGE and SRAM_FF_PRECHARGE with the early one).
+# The delay stops at the middle of the window at ss, or where one more buffer
+# would leave less than SRAM_CAPTURE_FAST_GUARD ns past the precharge at ff or
+# SRAM_CAPTURE_GUARD ns on the registers' own paths at ss.
+proc capture_gate {register} {
+    set net [[$register findITerm CLK] getNet]
+    while {[set driver [net_driver $net]] ne ""} {
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            return $inst
+        }
+        set name [[$inst getMaster] getName]
+        if {![string match *__clkbuf_* $name] && ![string match *__clkinv_* $name]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# the corner of that name in a session with several, so that a path is timed
+# at one corner and not at whichever is worst
+proc corner_args {name} {
+    foreach corner [sta::corners] {
+        if {[$corner name] eq $name} {
+            return [list -corner $name]
+        }
+    }
+    return {}
+}
+
+# Least read margin at ss of a port's dout pins, and least hold past the
+# precharge at ss and at ff. A session with both corners gives a pin's early
+# arrival at the fast corner only, so the macro's clock edge at ss is taken
+# from its dout arrival there, less the view's clock to dout delay at ff, which
+# is one typical view at both corners but for the clock's slew.
+proc capture_margins {sram port read ss_precharge ff_precharge} {
+    set name [$sram getName]
+    set clock [get_pins "$name/clk$port"]
+    set period [get_property [get_clocks core_clk] period]
+    set read_margin ""
+    set ss_margin ""
+    set ff_margin ""
+    set launch_fall [get_property $clock arrival_max_fall]
+    set ff_fall [get_property $clock arrival_min_fall]
+    set ff_rise [get_property $clock arrival_min_rise]
+    foreach iterm [$sram getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {![string match "dout$port*" $mterm] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins "$name/$mterm"]
+        foreach edge {rise fall} {
+            set paths [find_timing_paths -${edge}_from $pin -path_delay max -group_path_count 1 -endpoint_path_count 1 \
+                {*}[corner_args slow]]
+            if {![llength $paths]} continue
+            set timed [expr {[get_property $pin arrival_max_$edge] - $launch_fall}]
+            set margin [expr {[get_property [lindex $paths 0] slack] + $timed - $read * 1.05}]
+            if {$read_margin eq "" || $margin < $read_margin} {
+                set read_margin $margin
+            }
+        }
+        set view_delay ""
+        foreach corner {fast slow} precharge [list $ff_precharge $ss_precharge] {
+            set paths [find_timing_paths -from $pin -path_delay min -group_path_count 1 -endpoint_path_count 1 \
+                {*}[corner_args $corner]]
+            if {![llength $paths]} continue
+            set path [lindex $paths 0]
+            set launch [get_property [lindex [get_property $path points] 0] arrival]
+            if {$corner eq "fast"} {
+                set view_delay [expr {$launch - $ff_fall}]
+                set edge_rise $ff_rise
+            } else {
+                set edge_rise [expr {$launch - $view_delay - $period / 2}]
+            }
+            set required [get_property $path required]
+            while {$required - $edge_rise > $period / 2} {
+                set required [expr {$required - $period}]
+            }
+            set margin [expr {$edge_rise + $precharge * 0.95 + [get_property $path arrival] - $launch - $required}]
+            if {$corner eq "fast" && ($ff_margin eq "" || $margin < $ff_margin)} {
+                set ff_margin $margin
+            }
+            if {$corner eq "slow" && ($ss_margin eq "" || $margin < $ss_margin)} {
+                set ss_margin $margin
+            }
+        }
+    }
+    list $read_margin $ss_margin $ff_margin
+}
+
+# the registers behind a gate, through the buffers and inverters of its tree
+proc gate_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match *__clkbuf_* $name] || [string match *__clkinv_* $name]} {
+                lappend nets [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
+
+proc clock_pins {registers} {
+    set pins {}
+    foreach register $registers {
+        lappend pins [get_pins "[$register getName]/CLK"]
+    }
+    return $pins
+}
+
+proc own_setup {registers} {
+    set paths [find_timing_paths -from [clock_pins $registers] -path_delay max -group_path_count 1 \
+        -endpoint_path_count 1 {*}[corner_args slow]]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    get_property [lindex $paths 0] slack
+}
+
+# gates of the registers that the given ones reach with less than the guard at
+# ss, and 0.2 ns more, since a path just above it can come next, or "" where
+# such an endpoint is not behind a gate
+proc late_gates {registers guard} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach path [find_timing_paths -from [clock_pins $registers] -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max [expr {$guard + 0.2}] {*}[corner_args slow]] {
+        set register [$block findInst [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+        if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} {
+            utl::info FLW 817 "the delay stops at [get_full_name [get_property $path endpoint]], not a register"
+            return ""
+        }
+        set gate [capture_gate $register]
+        if {$gate eq ""} {
+            utl::info FLW 817 "the delay stops at [$register getName], which is not behind a gate"
+            return ""
+        }
+        if {[lsearch -exact $gates $gate] < 0} {
+            lappend gates $gate
+        }
+    }
+    return $gates
+}
+
+proc delay_gate {gate name {cell ""}} {
+    if {$cell eq ""} {
+        set cell $::env(SRAM_CAPTURE_BUFFER)
+    }
+    # beside the driver of the gate's clock, in the tree's area and not at the
+    # macro's corner, where the gate sits among the port's wires
+    set box [[[net_driver [[$gate findITerm CLK] getNet]] getInst] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell $cell \
+        -buffer_name $name -net_name $name \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+# the last buffer put ahead of a gate comes out again
+proc undelay_gate {gate} {
+    set clock_pin [$gate findITerm CLK]
+    set buffer [[net_driver [$clock_pin getNet]] getInst]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy $buffer
+    $clock_pin connect $input
+    odb::dbNet_destroy $output
+}
+
+# One buffer ahead of each gate of the registers that run short after the
+# capture gate's delay, a slower one than the capture gate's so that each round
+# gains, and of the gates that those then make run short in
+# turn, up to SRAM_CAPTURE_CARRY_DEPTH steps. Returns the gates, or "lost" with
+# every buffer of the round taken out again.
+proc carry_delay {gate registers guard} {
+    set delayed {}
+    set frontier [late_gates $registers $guard]
+    set lost [expr {![llength $frontier]}]
+    set depth 0
+    while {!$lost && [llength $frontier]} {
+        if {[incr depth] > $::env(SRAM_CAPTURE_CARRY_DEPTH)} {
+            utl::info FLW 818 "the delay would reach [llength $frontier] more gates past $::env(SRAM_CAPTURE_CARRY_DEPTH) steps"
+            set lost 1
+            break
+        }
+        foreach follower $frontier {
+            if {$follower eq $gate} {
+                utl::info FLW 818 "the delay would come back to [$gate getName]"
+                set lost 1
+                break
+            }
+            delay_gate $follower sram_capture_delay[incr ::sram_capture_serial] $::env(SRAM_CAPTURE_CARRY_BUFFER)
+            lappend delayed $follower
+        }
+        set frontier {}
+        foreach follower $delayed {
+            if {$lost || [own_setup [gate_registers $follower]] >= $guard} continue
+            set late [late_gates [gate_registers $follower] $guard]
+            if {![llength $late]} {
+                set lost 1
+            }
+            foreach next $late {
+                if {[lsearch -exact $delayed $next] < 0 && [lsearch -exact $frontier $next] < 0} {
+                    lappend frontier $next
+                }
+            }
+        }
+    }
+    if {!$lost && [set slack [own_setup $registers]] < $guard} {
+        set path [lindex [find_timing_paths -from [clock_pins $registers] -path_delay max -group_path_count 1 \
+            -endpoint_path_count 1 {*}[corner_args slow]] 0]
+        utl::info FLW 818 [format "after %d gates, the capture registers keep %.3f ns to %s" [llength $delayed] $slack \
+            [get_full_name [get_property $path endpoint]]]
+        set lost 1
+    }
+    if {$lost} {
+        foreach follower $delayed {
+            undelay_gate $follower
+        }
+        return lost
+    }
+    return $delayed
+}
+
+# Where the capture registers' own paths run short, the gates of the registers
+# that they reach are delayed with them, one buffer a round, as long as those
+# registers' own paths keep the guard too. The band update's adder then keeps
+# its cycle.
+proc sram_capture_delay {} {
+    set block [ord::get_db_block]
+    set guard $::env(SRAM_CAPTURE_GUARD)
+    set fast_guard $::env(SRAM_CAPTURE_FAST_GUARD)
+    set total 0
+    set ::sram_capture_serial 0
+    # the macros first, since buffers taken out below leave the block's list stale
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend srams $inst
+        }
+    }
+    foreach sram $srams {
+        set master [[$sram getMaster] getName]
+        foreach port {0 1} {
+            set figures {}
+            foreach kind {SRAM_SS_READ SRAM_SS_PRECHARGE SRAM_FF_PRECHARGE} {
+                if {![dict exists $::env($kind) $master/$port]} {
+                    utl::error FLW 796 "no $kind figure for $master/$port"
+                }
+                lappend figures [dict get $::env($kind) $master/$port]
+            }
+            # the port's capture registers and their gate
+            set registers {}
+            set gates {}
+            foreach iterm [$sram getITerms] {
+                if {![string match "dout$port*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+                set pin [get_pins "[$sram getName]/[[$iterm getMTerm] getName]"]
+                foreach path [find_timing_paths -from $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+                    set register [$block findInst [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+                    if {$register eq "NULL" || [lsearch -exact $registers $register] >= 0} continue
+                    lappend registers $register
+                    set gate [capture_gate $register]
+                    if {$gate eq ""} {
+                        utl::error FLW 797 "[$register getName] is not clocked through a clock gate"
+                    }
+                    if {[lsearch -exact $gates $gate] < 0} {
+                        lappend gates $gate
+                    }
+                }
+            }
+            if {![llength $registers]} continue
+            if {[llength $gates] != 1} {
+                utl::error FLW 810 "[$sram getName] port $port captures behind [llength $gates] gates"
+            }
+            set gate [lindex $gates 0]
+            lassign [capture_margins $sram $port {*}$figures] read_margin ss_margin ff_margin
+            set start $read_margin
+
+            # A capture already delayed, as the ECO finds the frozen layout's, first
+            # loses buffers while it holds too little past the precharge at ff, or
+            # lies past the middle of the window at ss.
+            set removed 0
+            while {[string match sram_capture_delay* [[[net_driver [[$gate findITerm CLK] getNet]] getInst] getName]]} {
+                if {$ff_margin >= $fast_guard && $ss_margin >= $read_margin} break
+                undelay_gate $gate
+                lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
+                if {$ff_margin >= $fast_guard && min($next_read, $next_ss) <= min($read_margin, $ss_margin)} {
+                    delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
+                    break
+                }
+                lassign [list $next_read $next_ss $next_ff] read_margin ss_margin ff_margin
+                incr removed
+            }
+            if {$removed} {
+                utl::info FLW 819 "[$gate getName]: $removed buffers taken out"
+            }
+            set count 0
+            set carried {}
+            # Each buffer must raise the lesser of the read margin and the hold past
+            # the precharge at ss, so the capture stops at the middle of the window
+            # between them, and must leave the guard past the precharge at ff.
+            while {$read_margin < $guard} {
+                if {$count >= $::env(SRAM_CAPTURE_MAX_BUFFERS)} {
+                    utl::warn FLW 813 "[$gate getName]: $count buffers leave a read margin of [format %.3f $read_margin] ns"
+                    break
+                }
+                delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
+                lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
+                if {$next_ff < $fast_guard || min($next_read, $next_ss) <= min($read_margin, $ss_margin)} {
+                    undelay_gate $gate
+                    break
+                }
+                set followers {}
+                if {[own_setup $registers] < $guard} {
+                    set followers [carry_delay $gate $registers $guard]
+                    if {$followers eq "lost"} {
+                        undelay_gate $gate
+                        break
+                    }
+                    lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
+                }
+                if {$next_read <= $read_margin} {
+                    # on wires still extracted before the change, a net that lost or
+                    # gained a pin can time faster than it will be
+                    utl::warn FLW 814 "[$gate getName]: a clock buffer ahead of the gate did not delay its registers"
+                    foreach follower $followers {
+                        undelay_gate $follower
+                    }
+                    undelay_gate $gate
+                    break
+                }
+                set read_margin $next_read
+                set ss_margin $next_ss
+                set ff_margin $next_ff
+                incr count
+                foreach follower $followers {
+                    dict incr carried [$follower getName]
+                }
+            }
+            incr total $count
+            utl::info FLW 811 [format "%s port %d: %d buffers ahead of %s, read margin at ss %.3f to %.3f ns, past the precharge %.3f ns at ss and %.3f ns at ff" \
+                [$sram getName] $port $count [$gate getName] $start $read_margin $ss_margin $ff_margin]
+            dict for {name buffers} $carried {
+                utl::info FLW 816 "$name: $buffers buffers carried on"
+                incr total $buffers
+            }
+        }
+    }
+    utl::info FLW 812 "$total buffers delay the SRAM read captures"
 }
