@@ -14,6 +14,10 @@ eco-kit:
 eco-kit-check:
 	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 eco/check_kit.py --kit $(ECO_KIT)
 
+# the read capture delay of the flow's clock tree stage (flow/config.mk)
+ECO_CAPTURE_SETTINGS := SRAM_CAPTURE_BUFFER=sky130_fd_sc_hd__clkbuf_2 SRAM_CAPTURE_CARRY_BUFFER=sky130_fd_sc_hd__clkbuf_1 \
+                        SRAM_CAPTURE_GUARD=0.15 SRAM_CAPTURE_FAST_GUARD=0.3 SRAM_CAPTURE_MAX_BUFFERS=32 SRAM_CAPTURE_CARRY_DEPTH=3
+
 # the frozen layout under the patched kit, then repaired on a copy
 ECO_OUT := build/eco
 ECO_NAME = $(DESIGN)_eco
@@ -58,6 +62,8 @@ eco-stage: eco-before
 	DONT_USE_CELLS="$(BANNED_CELLS) $(KIT_DONT_USE)" BANNED_PATTERN='$(BANNED_PATTERN)' FILL_CELLS="$(ECO_FILL_CELLS)" \
 	SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	REPORT_DIR=$(ECO_OUT)/reports RESULT_DIR=$(ECO_OUT)/work \
+	SRAM_SS_READ="$(ECO_SRAM_SS_READ)" SRAM_SS_PRECHARGE="$(ECO_SRAM_SS_PRECHARGE)" \
+	SRAM_FF_PRECHARGE="$(ECO_SRAM_FF_PRECHARGE)" $(ECO_CAPTURE_SETTINGS) \
 	$(call run_pnr,eco/eco.tcl) > $(ECO_OUT)/work/eco.log 2>&1 || { tail -30 $(ECO_OUT)/work/eco.log; exit 1; }
 	$(call eco_report,$(ECO_OUT)/work/eco.odb,$(ECO_OUT)/reports)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LAYER_MAP) --output $(ECO_OUT)/work/klayout.lyt \
@@ -120,12 +126,18 @@ eco-hold-classes: $(ECO_OUT)/work/eco.odb
 # the SRAM margins of the frozen layout, on the repaired one with the patched
 # Liberty files and its extraction under the patched rules
 # The kit update's wire capacitance slows the 32x256 macro's read at ss from 7.919 to
-# 8.718 ns (spice/sram_corners.rst), and the 32x512 macro's is scaled alike (3.515 ns
-# without wires times 8.718 / 3.270), an estimate.
-ECO_SRAM_SS_READ = sky130_sram_2kbyte_1rw1r_32x512_8 9.38 sky130_sram_1kbyte_1rw1r_32x256_8 8.718
-ECO_SRAM_FF_PRECHARGE = $(SRAM_FF_PRECHARGE)
+# 8.718 ns on port 0 and from 7.666 to 8.090 ns on port 1 (spice/sram_corners.rst),
+# and the 32x512 macro's read is scaled alike on each port. The precharges follow
+# the 32x256 macro's extraction with the update's capacitance, and the 32x512 macro
+# takes the same at ss and its own without wires at ff. All are estimates.
+ECO_SRAM_SS_READ = sky130_sram_1kbyte_1rw1r_32x256_8/0 8.718 sky130_sram_1kbyte_1rw1r_32x256_8/1 8.090 \
+                   sky130_sram_2kbyte_1rw1r_32x512_8/0 9.39 sky130_sram_2kbyte_1rw1r_32x512_8/1 8.70
+ECO_SRAM_SS_PRECHARGE = sky130_sram_1kbyte_1rw1r_32x256_8/0 3.586 sky130_sram_1kbyte_1rw1r_32x256_8/1 3.061 \
+                        sky130_sram_2kbyte_1rw1r_32x512_8/0 3.586 sky130_sram_2kbyte_1rw1r_32x512_8/1 3.061
+ECO_SRAM_FF_PRECHARGE = sky130_sram_1kbyte_1rw1r_32x256_8/0 1.667 sky130_sram_1kbyte_1rw1r_32x256_8/1 1.691 \
+                        sky130_sram_2kbyte_1rw1r_32x512_8/0 2.340 sky130_sram_2kbyte_1rw1r_32x512_8/1 2.214
 eco-sram-margins: $(ECO_OUT)/work/eco.odb
-	$(call sram_margins,$<,$(ECO_OUT)/reports,$(ECO_LIB_DIR),$(ECO_CHECKS_OUT)/sram_margins,$(ECO_SRAM_SS_READ),$(ECO_SRAM_FF_PRECHARGE))
+	$(call sram_margins,$<,$(ECO_OUT)/reports,$(ECO_LIB_DIR),$(ECO_CHECKS_OUT)/sram_margins,$(ECO_SRAM_SS_READ),$(ECO_SRAM_FF_PRECHARGE),$(ECO_SRAM_SS_PRECHARGE))
 
 eco-floorplan-check: $(ECO_OUT)/final/$(ECO_NAME).def
 	@$(call keep_report,python3 scripts/check_floorplan.py --def $< --config flow/config.mk \

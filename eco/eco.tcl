@@ -211,6 +211,12 @@ foreach item $freed {
         $object setDoNotTouch 1
     }
 }
+
+# The update's wire capacitance slows the macros' read further, so each read
+# capture is delayed again against the update's simulated figures, as in the
+# flow's clock tree stage.
+source $flow_dir/sram_clock.tcl
+sram_capture_delay
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
 report_state repaired
