@@ -33,110 +33,90 @@ rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.ca
 start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
-    "load_slew76923",
-    "load_slew76940",
-    "load_slew76981",
-    "load_slew77012",
-    "load_slew77563",
-    "load_slew77586",
-    "load_slew77605",
-    "load_slew77796",
-    "load_slew77797",
-    "load_slew77810",
-    "load_slew77848",
-    "load_slew77852",
-    "load_slew78171",
-    "load_slew78178",
-    "load_slew78335",
-    "load_slew78490",
+    "_4643_",
+    "_4713_",
+    "_4753_",
+    "load_slew74668",
+    "load_slew74685",
+    "load_slew74739",
+    "load_slew74818",
+    "load_slew74851",
+    "load_slew74860",
+    "load_slew75122",
+    "load_slew75260",
+    "load_slew75344",
+    "load_slew75531",
+    "load_slew75606",
+    "load_slew75824",
+    "load_slew75990",
+    "load_slew76021",
+    "load_slew76455",
+    "load_slew76617",
+    "load_slew76854",
+    "load_slew76971",
+    "load_slew77037",
+    "load_slew77094",
+    "load_slew77119",
+    "load_slew77139",
+    "load_slew77140",
+    "load_slew77147",
+    "load_slew77169",
+    "load_slew77199",
+    "load_slew77200",
+    "load_slew77212",
+    "load_slew77339",
+    "load_slew77446",
+    "load_slew77451",
+    "load_slew77474",
+    "load_slew77568",
+    "load_slew77775",
+    "load_slew78155",
+    "load_slew78194",
+    "load_slew78300",
+    "load_slew78648",
+    "load_slew78699",
     "load_slew78703",
-    "load_slew78713",
-    "load_slew78786",
-    "load_slew78931",
-    "load_slew79035",
-    "load_slew79098",
-    "load_slew79110",
-    "load_slew79154",
-    "load_slew79205",
-    "load_slew79256",
-    "load_slew79270",
-    "load_slew79272",
-    "load_slew79326",
-    "load_slew79377",
-    "load_slew79398",
-    "load_slew79414",
-    "load_slew79493",
-    "load_slew79852",
-    "load_slew80137",
-    "load_slew80139",
-    "load_slew80140",
-    "load_slew80215",
-    "load_slew80223",
-    "load_slew80301",
-    "load_slew81433",
-    "load_slew81453",
-    "load_slew81501",
-    "load_slew81534",
-    "load_slew81574",
-    "load_slew81601",
-    "load_slew81605",
-    "load_slew81671",
-    "load_slew81735",
-    "load_slew81847",
-    "load_slew82355",
-    "load_slew83084",
-    "load_slew83103",
-    "load_slew83114",
-    "max_cap78690",
-    "u_band._1871_",
-    "u_band._2443_",
-    "u_band_i_u_read_clock_gate_u_cell_early082182",
-    "u_band_q_u_write_clock_gate_u_cell_early082184",
-    "u_chest.write_data_q[13]$_DFF_P_",
-    "u_chest_u_read_clock_gate_u_cell_early082191",
+    "load_slew79195",
+    "load_slew79208",
+    "load_slew79226",
+    "load_slew79250",
+    "load_slew79252",
+    "load_slew79521",
+    "load_slew80081",
+    "load_slew80111",
+    "load_slew80134",
+    "load_slew80146",
+    "load_slew81123",
+    "max_cap76336",
+    "u_band._2455_",
+    "u_band._3088_",
+    "u_band._3136_",
+    "u_band_i_u_read_clock_gate_u_cell_early079842",
+    "u_band_q_u_write_clock_gate_u_cell_early079845",
+    "u_chest_u_read_clock_gate_u_cell_early079851",
+    "u_chest_u_write_clock_gate_u_cell_early079848",
+    "u_colbank[2].u_mem.port0_write_data_q[19]$_DFF_P_",
     "u_colbank[4].u_mem.port0_write_data_q[14]$_DFF_P_",
-    "u_colbank[5].u_mem.port0_write_data_q[15]$_DFF_P_",
-    "u_colbank[5].u_mem.port0_write_data_q[31]$_DFF_P_",
-    "u_colbank_0__u_mem_u_port1_clock_gate_u_cell_early082197",
-    "u_colbank_3__u_mem_u_port1_clock_gate_u_cell_early082210",
-    "u_colbank_4__u_mem_u_port1_clock_gate_u_cell_early082212",
-    "u_colbank_5__u_mem_u_port0_clock_gate_u_cell_early082213",
-    "u_conv._3507_",
-    "u_conv._3520_",
-    "u_conv._3855_",
-    "u_conv._3909_",
-    "u_conv._4413_",
-    "u_conv.code_scram[1]$_DFF_P_",
-    "u_conv.p0_reach[11]$_DFFE_PP0P_",
-    "u_lane[0].u_mac._2426_",
-    "u_lane[0].u_mac._2739_",
-    "u_lane[0].u_mac._2874_",
+    "u_colbank[4].u_mem.port0_write_data_q[1]$_DFF_P_",
+    "u_colbank[4].u_mem.port0_write_data_q[24]$_DFF_P_",
+    "u_colbank[4].u_mem.port0_write_data_q[31]$_DFF_P_",
+    "u_colbank_0__u_mem_u_port0_clock_gate_u_cell_early079856",
+    "u_colbank_1__u_mem_u_port0_clock_gate_u_cell_early079859",
+    "u_colbank_4__u_mem_u_port1_clock_gate_u_cell_early079863",
+    "u_conv._4179_",
+    "u_conv._4820_",
+    "u_conv._5383_",
+    "u_lane[1].u_mac._2133_",
     "u_lane[1].u_mac._2240_",
-    "u_lane[1].u_mac._2754_",
-    "u_lane[1].u_mac._3161_",
-    "u_lane[1].u_mac._3568_",
-    "u_lane[2].u_mac._2124_",
-    "u_lane[2].u_mac._2337_",
-    "u_lane[2].u_mac._2764_",
-    "u_lane[2].u_mac.own_q[14]$_DFF_P_",
-    "u_lane[3].u_mac._2360_",
-    "u_lane[3].u_mac._2410_",
-    "u_lane[3].u_mac._2415_",
-    "u_lane[3].u_mac._2449_",
-    "u_lane[3].u_mac._2465_",
-    "u_lane[3].u_mac._2633_",
-    "u_lane[3].u_mac._2753_",
-    "u_lane[3].u_mac._2786_",
-    "u_lane[5].u_mac._2238_",
-    "u_lane[5].u_mac._2389_",
-    "u_lane[5].u_mac._2905_",
-    "u_regs._0894_",
-    "u_regs.g_chan_carrier[0].g_chan_word[3].value[29]$_DFF_PP0_",
-    "u_regs.g_chan_carrier[1].g_chan_word[0].value[10]$_DFF_PP0_",
-    "u_regs.g_chan_carrier[1].g_chan_word[0].value[29]$_DFF_PP0_",
+    "u_lane[2].u_mac._3134_",
+    "u_lane[2].u_mac._3165_",
+    "u_lane[3].u_mac._3864_",
+    "u_lane[5].u_mac._2140_",
+    "u_lane[5].u_mac._2680_",
+    "u_regs._0633_",
+    "u_seq._1114_",
     "u_seq._1125_",
-    "u_stager._1404_",
-    "u_stager._2328_",
+    "u_stager._1396_",
 ]
 reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
 
