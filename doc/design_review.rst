@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 the plan, and the fixed plan was reviewed again in the same way. Every row is a fault
 shown with a concrete case. The first ten rows come from the review of the plan, the
 next six from the second review, the next four from the review of the shift clocking
-and the SRAM corner derates, and the last four from the review of the corrected
-derates.
+and the SRAM corner derates, the next four from the review of the corrected
+derates, and the last nine from the review of the delayed SRAM read captures.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +358,71 @@ with the fix that followed.
      - low
      - The plan gives 1.55 and 0.72. The derates of 1.91 and 0.64 cover both.
      - none needed
+   * - Hold padding of delayed captures
+     - With the captures clocked 2.7 to 4.0 ns after their macros at ss, every scan path
+       into a capture register needed that much hold padding: 1,619 and 1,120 hold
+       buffers against 128 and 569 in run 021, and 51.18% of the core, over the 51%
+       that ``make utilization`` allows.
+     - high
+     - The capture registers of a port follow one another in their scan chain, so only
+       the first takes a shift path from an earlier-clocked flop. The frozen layout ends
+       at 50.99%. The ECO version ends at 51.04%, a listed miss.
+     - ``make utilization`` and ``make eco-own-checks``, run 027
+   * - Capture at the middle
+     - With the precharge at ff without wires, all 12 column-bank ports stopped at the
+       ff guard, far from the middle of the window at ss (colbank[2] port 0: read
+       -1.439 ns, hold past the precharge +0.413 ns).
+     - high
+     - The precharge at ff with the wires was measured (1.661 and 2.082 ns against
+       1.293 and 1.347), and the step now reaches the middle on the frozen layout. The
+       plan says where the fast corner bounds it instead, as on the ECO's port 0.
+     - spice/sram_corners.rst, ``make sram-margins``, run 027
+   * - Balance on estimates
+     - The step balances on the placement's parasitics. Routed, one hold past the
+       precharge at ff fell from 0.202 to 0.072 ns, and an earlier run routed to -0.069 ns.
+     - medium
+     - The guard at ff is 0.3 ns, and the routed margins at ff are 0.365 ns and more
+       (frozen) and 0.313 ns and more (ECO). The read balance is found only to about
+       0.3 ns, which the plan says. No routed trim stage was written.
+     - ``make sram-margins``, ``make eco-sram-margins``, run 027
+   * - ECO only adds buffers
+     - Where the update's figures leave less than the guard at ff, the ECO could not take
+       a frozen capture buffer out, and the check would fail at ff.
+     - medium
+     - The step first takes buffers out while the hold at ff is under the guard or the
+       capture lies past the middle at ss. The ECO of run 027 took out 29.
+     - ``make eco``, ``make eco-sram-margins``, run 027
+   * - Figures by macro, not port
+     - The 32x256 figures joined port 0's read to port 1's precharge (a window of 1.312 ns
+       against 1.480 and 1.578 ns on the real ports), and the 32x512 reads on port 1
+       took port 0's ratio.
+     - medium
+     - Every figure is now given by macro and port. The 32x512 read takes the 32x256
+       ratio of the same port, and its precharge at ss the 32x256 macro's, the earlier
+       one, in place of a ratio. Three ports now meet both sides at ss, so the plan says
+       most ports, not every one.
+     - ``make sram-margins``, run 027
+   * - Check blind to a bad capture
+     - At ss the check fails whether the capture is balanced or not delayed at all.
+     - medium
+     - Partly. The check prints every port's read and both precharge margins, and the
+       miss stands in signoff/pending with its least figure. A worse capture is seen in
+       the printed figures, not in the check's result.
+     - ``make sram-margins``
+   * - Figures without a record
+     - The plan quoted a run 027 that had no record.
+     - low
+     - runs/027-sram-read-window.rst gives the runs and the per-port figures.
+     - run 027
+   * - Window sum not constant
+     - With 5% of variation on the clock paths the sum of the two margins at ss falls by
+       about 0.1 ns for each ns of capture delay.
+     - low
+     - The plan says so and gives the sums at the chosen captures.
+     - none needed
+   * - Read then write
+     - The window's close is simulated for a read followed by a read only, while the
+       column banks' port 0 alternates reads with writes.
+     - low
+     - Not simulated. The plan and the README list it.
+     - none

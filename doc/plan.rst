@@ -771,6 +771,50 @@ Direct taps of the upper nets, or a single wire from their drivers, broke the cl
 slew limit or loaded the tree so that hold between registers failed; run 020 gives the
 variants tried.
 
+Since release 1.4 each gate takes the net of the tree's third level that gains most,
+up to 3.0 ns ahead of its leaf, and a gate within 500 um of one that already has a
+branch from the same net shares that branch, so nine branches serve the 18 gates.
+Taken from the clock port's own net, which gains about 0.75 ns more at ss, the 18
+branches crossed the channels between the lower banks and global routing overflowed
+there (run 027).
+
+Read capture clocks
+~~~~~~~~~~~~~~~~~~~
+
+With the macros' wires the read at ss ends after the macro's next rising edge (section
+Sizes and margins), so each read capture register must sample later than the edge that
+the macro sees, and before the macro's next precharge pulls ``dout`` low, at both
+corners. The capture registers of a port sit behind a gate of their own, which clocks
+nothing else. After the SRAM port clocks are moved, flow/sram_clock.tcl puts clkbuf_1
+cells in series ahead of each capture gate, one at a time, and times the port with its
+macro's simulated figures for that port, the same that ``make sram-margins`` takes. A
+buffer stays only where it raises the lesser of the read margin at ss and the hold past
+the precharge at ss, leaves 0.3 ns of hold past the precharge at ff, and leaves 0.15 ns
+of setup on the capture registers' own paths at ss. The capture therefore stops near
+the middle of the window at ss, or earlier where the fast corner bounds it. The step
+works on the placement's parasitics, from which the routed margins differed by up to
+0.3 ns in run 027, so the middle is found only to that accuracy.
+
+The band update's adder takes the captured words in the next cycle. Where a buffer
+leaves it short, the gates of the registers that it reaches (the memory wrappers'
+write data and the accumulator's written word) get a buffer each, and so on for up to
+three steps, as long as every register so moved keeps 0.15 ns on its own paths. A
+session with both corners gives a pin's early arrival at ff only, so the macro's edge
+at ss is taken from its ``dout`` arrival less the view's clock-to-``dout`` delay at
+ff.
+
+The capture registers of a port follow one another in their scan chain
+(flow/scan_stitch.tcl), so that only the first of them takes a shift path from an
+earlier-clocked flop and needs hold padding for the delay. Without that the hold repair
+added about 1,600 buffers more, and the layout ended at 51.2% of the core.
+
+In run 027 the flow put 186 buffers ahead of the 15 capture gates and two on the band's
+write stage. The capture clocks arrive 3.05 to 4.10 ns after the macros' clocks at ss
+and 1.07 to 1.45 ns after them at ff. Hold into the macro pins keeps 0.791 ns at ss and
+0.063 ns at ff, against needs of 0.24 and 0.04 ns. The ECO takes out capture buffers
+where the update's figures leave less than the guard at ff, and balances the rest again
+(section ECO).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -893,37 +937,52 @@ Taken into ``make sram-margins`` (7.919 ns for the 32x256 macro, and 8.52 ns for
 the 32x512, its read without wires times the 32x256 macro's ratio, since its own runs
 on the extraction would take about five hours), the read paths at ss fall to -3.266 ns
 from a column bank and -3.388 ns from a 32x512 macro. The wires' slow-to-typical ratio
-of the 32x256 read is 1.65 (1.73 with the variation), which its late derate of 1.91 covers; the 32x512 ratio
-with wires and both fast ratios are not measured, so the derates stay.
+of the 32x256 read is 1.65 (1.73 with the variation), which its late derate of 1.91
+covers, and its fast-to-typical ratio with wires is 0.76 to 0.81 (0.72 with the
+variation), which its early derate of 0.64 covers. The 32x512 ratios with wires are not
+measured, so the derates stay.
 
 The data is valid at a capture register from the macro's falling edge plus the read
-until the macro's next rising edge plus the precharge. An earlier SRAM clock or a later
-capture clock moves the capture within that window at every corner at once, and a
-clock path's delay at ss is 2.4 to 2.7 times that at ff (``make clock-report``: the
-SRAM pins' advance is 0.998 ns at ss and 0.412 ns at ff). The 3.3 ns missing at ss would
-cost 1.2 to 1.4 ns at ff, where the capture holds past the precharge without wires by
-0.660 ns. The wires slow the precharge too (1.3 to 1.7 times at tt), which may leave
-the room, but the runs at ff on the extraction would take more than three hours each
-and were stopped. The fix, an earlier SRAM clock or a later capture where that figure
-allows it, or else a change to how the block reads its SRAMs, waits for it, and so
-does release 1.4.
+until the macro's next rising edge plus the precharge. With the wires and the 5% of
+variation, that window at ss opens 1.80 ns after the macro's next rising edge and
+closes 3.29 ns after it on the 32x256 macro's port 0 (the read of 7.919 ns less the
+half period, and the fastest precharge with wires, 3.458 ns), and opens 1.54 ns and
+closes 3.12 ns after it on port 1. The capture register's setup and hold, the 0.4 ns
+of setup uncertainty and the variation of the clock paths between the macro and the
+register must fit in it, and they fill most of it. Release 1.4 clocks each capture
+later by the port's share of that window (section Read capture clocks): with the
+capture there, the read margin and the hold past the precharge at ss add up to -0.88
+to +0.34 ns over the 15 read ports (``make sram-margins``, run 027), and the sum falls
+by about 0.1 ns for each ns of delay, since the variation grows with the clock paths.
+So the two cannot both be met at ss on most ports, whatever the clocking, and the read
+at ss is a listed miss. Its best figure is the least margin of run 027, -0.604 ns on
+port 0 of the second column bank, against -3.266 ns before the captures were delayed.
+At ff the wires slow the 32x256 macro's precharge from 1.29 to 1.66 ns (port 1) and
+from 1.35 to 2.08 ns (port 0), and the captures keep 0.365 to 0.864 ns past it.
+
+The ECO's extraction reads 8.718 ns on port 0 and precharges from 3.586 ns at ss, and
+from 1.667 ns at ff. The ECO keeps its 0.3 ns at ff by taking capture buffers out on
+the column banks' port 0, so there its read margin at ss falls to -1.579 ns, and the
+sums at ss are -1.63 to -0.29 ns. The 32x512 macro's figures are its own without wires
+scaled by the 32x256 macro's ratio on the same port, or the 32x256 macro's own where
+that is the earlier precharge, and are estimates like all of these. Its runs on the
+extraction would take about five hours. A read followed by a write, which the column
+banks' port 0 sees, is not simulated.
 
 The late kit update raises the capacitance of met1 to met4, which the macros' wires
 use as much as the block's, so it reaches their reads too. An extraction with the
 update's capacitance gives the 32x256 macro's read at ss 8.718 ns, and the ECO
-version's check (``make eco-sram-margins``) takes it, with the 32x512 read scaled
-alike (9.38 ns). Its read paths fall to -4.057 and -4.017 ns.
+version's check (``make eco-sram-margins``) takes it. On the layout of release 1.3,
+before the captures were delayed, its read paths fell to -4.057 and -4.017 ns.
 
 The view gives no precharge arc. ``dout`` changes after the rising edge that captures
-it, at least 1.23 ns later at ff with the variation (32x256, whose precharge is the
-faster one at tt and ss). In release 1.2 the capture registers' clocks arrived within
-0.13 ns of the macros' clocks at ff, so the capture held by more than 1 ns; with the
-early SRAM clocks the least margin is 0.66 ns (run 021). No path captures ``dout`` on a
-falling edge or over more than one cycle. ``make sram-margins``
-checks this hold on every read capture at ff, with the fastest simulated precharge of
-each macro at ff times 0.95, from the earliest rising edge at the macro's clock pin
-against the capture register's latest clock and hold, and fails on a negative margin
-(runs/020-sram-early-clocks.rst).
+it, at least 1.58 ns later at ff with the wires and the variation (32x256, port 1). No
+path captures ``dout`` on a falling edge or over more than one cycle. ``make
+sram-margins`` checks this hold on every read port at ss and at ff, with the fastest
+simulated precharge of the macro's port at the corner times 0.95, from the earliest
+rising edge at the macro's clock pin against the capture register's latest clock and
+hold, and fails on a negative margin (runs/020-sram-early-clocks.rst and
+runs/027-sram-read-window.rst).
 
 The views' setup and hold values at the address and chip select are not derated, and
 the simulations show the hold values to be far too small. The view gives -0.056 ns of
