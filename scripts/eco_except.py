@@ -32,10 +32,13 @@ def moved_cells(path):
         fail(f"{path} gives no count of moved resized cells")
     if count != len(names):
         fail(f"{path} counts {count} moved resized cells and lists {len(names)}")
-    # frozen cells that a second repair round moved, the router's diodes aside
+    # frozen cells that a second repair round moved, the router's diodes aside, and
+    # frozen cells that the ECO took out, which the frozen placement counts too
     for line in lines:
         found = LINE.fullmatch(line.strip())
         if found and found[1] == "moved" and "__diode_" not in found[3]:
+            names.append(found[2].replace("\\", ""))
+        if found and found[1] == "removed":
             names.append(found[2].replace("\\", ""))
     return sorted(names)
 
@@ -56,12 +59,12 @@ def main():
     updated = pattern.sub(lambda _: block, text)
     if args.check:
         if updated != text:
-            fail(f"{args.config}: the except list differs from the {len(names)} moved cells of {args.changes}")
-        print(f"except list holds the {len(names)} moved cells")
+            fail(f"{args.config}: the except list differs from the {len(names)} moved and removed cells of {args.changes}")
+        print(f"except list holds the {len(names)} moved and removed cells")
         return
     with open(args.config, "w") as file:
         file.write(updated)
-    print(f"except list written with {len(names)} moved cells")
+    print(f"except list written with {len(names)} moved and removed cells")
 
 
 if __name__ == "__main__":

@@ -88,6 +88,35 @@ except = [
     "load_slew80146",
     "load_slew81123",
     "max_cap76336",
+    "sram_capture_delay10279965",
+    "sram_capture_delay10379966",
+    "sram_capture_delay11779980",
+    "sram_capture_delay11879981",
+    "sram_capture_delay12979992",
+    "sram_capture_delay13079993",
+    "sram_capture_delay14680009",
+    "sram_capture_delay14780010",
+    "sram_capture_delay1479877",
+    "sram_capture_delay16080023",
+    "sram_capture_delay16180024",
+    "sram_capture_delay17180034",
+    "sram_capture_delay17280035",
+    "sram_capture_delay18080043",
+    "sram_capture_delay18180044",
+    "sram_capture_delay18280045",
+    "sram_capture_delay19480057",
+    "sram_capture_delay19580058",
+    "sram_capture_delay20080063",
+    "sram_capture_delay2979892",
+    "sram_capture_delay3279895",
+    "sram_capture_delay4379906",
+    "sram_capture_delay6279925",
+    "sram_capture_delay6379926",
+    "sram_capture_delay6479927",
+    "sram_capture_delay7979942",
+    "sram_capture_delay9179954",
+    "sram_capture_delay9279955",
+    "sram_capture_delay9379956",
     "u_band._2455_",
     "u_band._3088_",
     "u_band._3136_",
