@@ -19,7 +19,7 @@ praxidike_smg_eco,bench_tail_cycles,3676
 praxidike_smg_eco,cell_area_um2,522743
 praxidike_smg_eco,core_area_um2,5.03237e+06
 praxidike_smg_eco,die_area_um2,5.12852e+06
-praxidike_smg_eco,eco_changed_cells_pct,1.93838
+praxidike_smg_eco,eco_changed_cells_pct,2.05047
 praxidike_smg_eco,excepted_endpoints,7578
 praxidike_smg_eco,exceptions,12
 praxidike_smg_eco,hold_slack_ns,0.094523
