@@ -771,7 +771,7 @@ Direct taps of the upper nets, or a single wire from their drivers, broke the cl
 slew limit or loaded the tree so that hold between registers failed; run 020 gives the
 variants tried.
 
-Since release 1.4 each gate takes the net of the tree's third level that gains most,
+Since run 027 each gate takes the net of the tree's third level that gains most,
 up to 3.0 ns ahead of its leaf, and a gate within 500 um of one that already has a
 branch from the same net shares that branch, so nine branches serve the 18 gates.
 Taken from the clock port's own net, which gains about 0.75 ns more at ss, the 18
@@ -806,7 +806,13 @@ ff.
 The capture registers of a port follow one another in their scan chain
 (flow/scan_stitch.tcl), so that only the first of them takes a shift path from an
 earlier-clocked flop and needs hold padding for the delay. Without that the hold repair
-added about 1,600 buffers more, and the layout ended at 51.2% of the core.
+added about 1,600 buffers more, and the layout ended at 51.2% of the core. Where such a
+group starts a chain, its first register takes ``scan_in`` and counts as a port
+register, whose clock sign-off holds within 0.5 ns of the port registers' mean; two
+chains do, and the release run failed on it (run 028). The buffers stand beside the
+driver of the gate's clock, so that they keep out of the channels at the macros'
+corners, and the last of them drives the wire to the gate, which reached 1.137 ns of
+slew at ss on one gate. Both are open.
 
 In run 027 the flow put 186 buffers ahead of the 15 capture gates and two on the band's
 write stage. The capture clocks arrive 3.05 to 4.10 ns after the macros' clocks at ss
@@ -949,7 +955,7 @@ closes 3.29 ns after it on the 32x256 macro's port 0 (the read of 7.919 ns less 
 half period, and the fastest precharge with wires, 3.458 ns), and opens 1.54 ns and
 closes 3.12 ns after it on port 1. The capture register's setup and hold, the 0.4 ns
 of setup uncertainty and the variation of the clock paths between the macro and the
-register must fit in it, and they fill most of it. Release 1.4 clocks each capture
+register must fit in it, and they fill most of it. Since run 027 the flow clocks each capture
 later by the port's share of that window (section Read capture clocks): with the
 capture there, the read margin and the hold past the precharge at ss add up to -0.88
 to +0.34 ns over the 15 read ports (``make sram-margins``, run 027), and the sum falls

@@ -64,6 +64,16 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 023   6142cfb  release   6, 40,704    +0.201  0     +0.084   0     0 markers  0      release 1.3: SIGNOFF PASS
                          and 41,093   and     and   and                              both, --release, clean
                                       +0.204  0     +0.097                           checkout
+027   none     route     6, 41,238    +0.058  0     +0.070   2     0 router   0      attempt 1, SRAM gates on the
+                                                                                     clock port's net, set by hand
+                                                                                     and not committed; stopped at
+                                                                                     the overflow, 50.99%
+027   dd31edb  sign-off  6, 41,210    +0.297  0     +0.082   0     not run    0      read captures delayed; figure
+                         figures and  and     and   and                              checks, --record; 50.99% and
+                         41,647       +0.189  0     +0.095                           51.04%, ECO 1.85% changed
+028   dd31edb  release   6, 41,210    +0.297  0     +0.082   0     0 markers  0      release run, clean checkout:
+                         and 41,647   and     and   and                              SIGNOFF FAIL both (port skew,
+                                      +0.189  0     +0.095                           slew; ECO also frozen, record)
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
@@ -76,9 +86,12 @@ Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorp
 020-sram-early-clocks.rst, 021-signoff-early-clocks.rst (runs 021 and 022),
 023-release-1.3.rst, 024-sram-capture-rounds.rst and 025-sram-data-registers.rst
 (transistor-level SRAM capture and the own SRAM check on the layout of run 021; no
-layout run), and 026-sram-layout-extraction.rst (the SRAM macros extracted from their
+layout run), 026-sram-layout-extraction.rst (the SRAM macros extracted from their
 layout and simulated with their wires, and the SRAM margin check on both versions in
-both modes, on the layouts of runs 021 and 022; no layout run). Runs
+both modes, on the layouts of runs 021 and 022; no layout run), and
+027-sram-read-window.rst (three attempts at the SRAM read at ss; the flow's own
+timing of attempt 1, sign-off's figures of the kept layout), and
+028-release-1.4-attempt.rst (the failed release run of that layout). Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
