@@ -154,20 +154,31 @@ module praxidike_seq #(
   endfunction
 
   // abandoned carriers
+  // A window's close drops each incomplete carrier of its buffer that holds a block,
+  // the block completing in the closing cycle included. Only a carrier present before
+  // the edge can have lane work: its own started count, or its first antenna starting
+  // in the closing cycle, which takes the new sequence at the same edge. A carrier
+  // whose first block completes in the closing cycle has no count of its own, and the
+  // count left in its entry belongs to an earlier carrier.
   logic [3:0] dropped;
+  logic [3:0] dropped_present;
+  logic       first_start;
+  logic       first_start_dropped;
   logic       abandon_now;
+  logic [1:0] abandon_seq_now;
 
   always_comb begin
     dropped = '0;
+    dropped_present = '0;
     if (window_close) begin
       for (int c = 0; c < 2; c++) begin
-        dropped[{close_buffer, 1'(c)}] = close_incomplete[c] & present[{close_buffer, 1'(c)}];
+        dropped_present[{close_buffer, 1'(c)}] = close_incomplete[c] & present[{close_buffer, 1'(c)}];
+        dropped[{close_buffer, 1'(c)}] = close_incomplete[c]
+                                        & (present[{close_buffer, 1'(c)}]
+                                           | (block_done & ({block_buffer, block_carrier} == {close_buffer, 1'(c)})));
       end
     end
   end
-
-  assign abandon_now = |(dropped & {started[3] != 4'd0, started[2] != 4'd0, started[1] != 4'd0, started[0] != 4'd0});
-  assign conv_abort = conv_busy & dropped[conv_item.carrier_slot];
 
   // conv dispatch
   logic       head_converted;
@@ -276,6 +287,15 @@ module praxidike_seq #(
                      & buffer_full[follow_pointer] & (&credit_ok) & interlock_ok;
   assign start = (~running | slot_end) & can_start;
   assign skip_dead = ~running & (half_state[lane_half] == HALF_READY) & current_item.dead;
+
+  // abandon of a dropped carrier with lane work, and the convolver's abort
+  assign first_start = start & follow_item_start & follow_item.first;
+  assign first_start_dropped = first_start & dropped_present[follow_item.carrier_slot];
+  assign abandon_now = first_start_dropped
+                       | |(dropped_present & {started[3] != 4'd0, started[2] != 4'd0,
+                                              started[1] != 4'd0, started[0] != 4'd0});
+  assign abandon_seq_now = first_start_dropped ? new_seq : current_seq;
+  assign conv_abort = conv_busy & dropped_present[conv_item.carrier_slot];
 
   // column loads
   lane_item_t load_item;
@@ -464,7 +484,7 @@ module praxidike_seq #(
 
       // items of an abandoned carrier are skipped when the schedule reaches them
       for (int h = 0; h < 2; h++) begin
-        if (half_state[h] == HALF_READY && dropped[half_item[h].carrier_slot]) begin
+        if (half_state[h] == HALF_READY && dropped_present[half_item[h].carrier_slot]) begin
           half_item[h].dead <= 1'b1;
         end
       end
@@ -606,7 +626,7 @@ module praxidike_seq #(
       table_users <= follow_item.users;
       table_carrier <= follow_item.carrier_slot[0];
       abandon <= abandon_now;
-      abandon_seq <= current_seq;
+      abandon_seq <= abandon_seq_now;
     end
   end
 
