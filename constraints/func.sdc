@@ -19,14 +19,14 @@ set_timing_derate -early -cell_delay 0.64 [get_lib_cells */sky130_sram_1kbyte_1r
 set_timing_derate -late -cell_delay 1.59 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early -cell_delay 0.70 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
-# The view gives the SRAMs' input registers -0.056 ns of hold, but the
-# transistor-level capture of the 32x256 macro needs up to 0.259 ns at tt and
-# 0.333 ns at ff (spice/sram_corners.rst), and the 32x512 macro has the same
-# input registers. Hold into the SRAM pins is therefore checked with a larger
-# uncertainty at their clock pins: the 0.05 ns of the other registers, plus the
-# simulated hold less the view's (0.333 + 0.056 ns). At ss the port 0 chip
-# select needs up to 1.0 ns, more than this covers; make sram-margins holds the
-# slack at ss to the rest (0.67 ns).
+# The view gives the SRAMs' input registers -0.056 ns of hold, but their
+# transistor-level capture needs up to 0.260 ns at tt, 0.214 ns at ff and
+# 0.351 ns at ss without the macros' wires (spice/sram_corners.rst). Hold into
+# the SRAM pins is therefore checked with a larger uncertainty at their clock
+# pins: the 0.05 ns of the other registers, plus a need of 0.334 ns less the
+# view's -0.056 ns. That covers tt and ff. make sram-margins adds the ss need,
+# the wires' clock delay and the resistance the extraction leaves out, and
+# holds the slack on the extraction to 0.24 ns at ss and 0.04 ns at ff.
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
 set_clock_uncertainty -hold 0.44 [get_pins -of_objects $sram_cells -filter "lib_pin_name =~ clk*"]
 
@@ -76,21 +76,26 @@ set_output_delay {*}$core_outside -max 5.2 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
 
 # crossings
-# ring to core: the request toggle enters a two-flop synchronizer, and the held
-# write flag, address and data are sampled only once that request is seen, two
-# core cycles later. 12 ns keeps every bit of the held word inside one core cycle.
+# ring to core: the request is a four-phase level that enters a two-flop
+# synchronizer. The held write flag, address and data are loaded at the edge the
+# request rises and held until the ring sees the acknowledge fall, and the core
+# samples them only once its synchronizer passes the request, two core cycles
+# later. 12 ns keeps every bit of the held word inside one core cycle.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# core to ring: the acknowledge enters a two-flop synchronizer in the ring
-# domain, and the read-hold word is stable from before the acknowledge until the
-# ring drops its request. The synchronized core reset of the ring side is a core
-# register too. 12 ns keeps their skew far inside one ring cycle.
+# core to ring: the acknowledge, a four-phase level, enters a two-flop
+# synchronizer in the ring domain. The read-hold word is loaded at the edge the
+# acknowledge rises and held until the next transfer, and the ring takes it only
+# once its synchronizer passes the acknowledge, two ring cycles later. 12 ns keeps
+# their skew far inside one ring cycle.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # the resets are asserted asynchronously and released through a synchronizer in
-# each domain, so their ports have no clock; the bound keeps the assertion short
+# each domain, so their ports have no clock; the bound keeps the assertion short.
+# The ring domain's own synchronizer of core_rst_n, which sees the core in reset,
+# samples the port and falls under this bound too.
 set reset_ports [get_ports {core_rst_n ring_rst_n}]
 set_max_delay 12.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

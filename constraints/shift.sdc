@@ -20,14 +20,14 @@ set_timing_derate -early -cell_delay 0.64 [get_lib_cells */sky130_sram_1kbyte_1r
 set_timing_derate -late -cell_delay 1.59 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early -cell_delay 0.70 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
-# The view gives the SRAMs' input registers -0.056 ns of hold, but the
-# transistor-level capture of the 32x256 macro needs up to 0.259 ns at tt and
-# 0.333 ns at ff (spice/sram_corners.rst), and the 32x512 macro has the same
-# input registers. Hold into the SRAM pins is therefore checked with a larger
-# uncertainty at their clock pins: the 0.05 ns of the other registers, plus the
-# simulated hold less the view's (0.333 + 0.056 ns). At ss the port 0 chip
-# select needs up to 1.0 ns, more than this covers; make sram-margins holds the
-# slack at ss to the rest (0.67 ns).
+# The view gives the SRAMs' input registers -0.056 ns of hold, but their
+# transistor-level capture needs up to 0.260 ns at tt, 0.214 ns at ff and
+# 0.351 ns at ss without the macros' wires (spice/sram_corners.rst). Hold into
+# the SRAM pins is therefore checked with a larger uncertainty at their clock
+# pins: the 0.05 ns of the other registers, plus a need of 0.334 ns less the
+# view's -0.056 ns. That covers tt and ff. make sram-margins adds the ss need,
+# the wires' clock delay and the resistance the extraction leaves out, and
+# holds the slack on the extraction to 0.24 ns at ss and 0.04 ns at ff.
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
 set_clock_uncertainty -hold 0.44 [get_pins -of_objects $sram_cells -filter "lib_pin_name =~ clk*"]
 
