@@ -33,119 +33,143 @@ rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.ca
 start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
-    "_4643_",
-    "_4713_",
-    "_4753_",
-    "load_slew74668",
-    "load_slew74685",
-    "load_slew74739",
-    "load_slew74818",
-    "load_slew74851",
-    "load_slew74860",
+    "_4611_",
+    "_4692_",
+    "_4763_",
+    "_4958_",
+    "_5312_",
+    "_5360_",
+    "clkbuf_1_0_0_core_clk",
+    "hold80725",
+    "load_slew74417",
+    "load_slew74437",
+    "load_slew74451",
+    "load_slew74461",
+    "load_slew74467",
+    "load_slew74492",
+    "load_slew74506",
+    "load_slew74507",
+    "load_slew74514",
+    "load_slew74595",
+    "load_slew74732",
+    "load_slew74873",
+    "load_slew75069",
+    "load_slew75075",
+    "load_slew75078",
+    "load_slew75082",
+    "load_slew75083",
     "load_slew75122",
-    "load_slew75260",
-    "load_slew75344",
-    "load_slew75531",
-    "load_slew75606",
-    "load_slew75824",
-    "load_slew75990",
-    "load_slew76021",
-    "load_slew76455",
-    "load_slew76617",
-    "load_slew76854",
-    "load_slew76971",
-    "load_slew77037",
-    "load_slew77094",
-    "load_slew77119",
-    "load_slew77139",
-    "load_slew77140",
-    "load_slew77147",
-    "load_slew77169",
-    "load_slew77199",
-    "load_slew77200",
-    "load_slew77212",
-    "load_slew77339",
-    "load_slew77446",
-    "load_slew77451",
-    "load_slew77474",
-    "load_slew77568",
-    "load_slew77775",
-    "load_slew78155",
-    "load_slew78194",
-    "load_slew78300",
-    "load_slew78648",
-    "load_slew78699",
-    "load_slew78703",
-    "load_slew79195",
-    "load_slew79208",
-    "load_slew79226",
-    "load_slew79250",
-    "load_slew79252",
-    "load_slew79521",
-    "load_slew80081",
-    "load_slew80111",
-    "load_slew80134",
-    "load_slew80146",
-    "load_slew81123",
-    "max_cap76336",
-    "sram_capture_delay10279965",
-    "sram_capture_delay10379966",
-    "sram_capture_delay11779980",
-    "sram_capture_delay11879981",
-    "sram_capture_delay12979992",
-    "sram_capture_delay13079993",
-    "sram_capture_delay14680009",
-    "sram_capture_delay14780010",
-    "sram_capture_delay1479877",
-    "sram_capture_delay16080023",
-    "sram_capture_delay16180024",
-    "sram_capture_delay17180034",
-    "sram_capture_delay17280035",
-    "sram_capture_delay18080043",
-    "sram_capture_delay18180044",
-    "sram_capture_delay18280045",
-    "sram_capture_delay19480057",
-    "sram_capture_delay19580058",
-    "sram_capture_delay20080063",
-    "sram_capture_delay2979892",
-    "sram_capture_delay3279895",
-    "sram_capture_delay4379906",
-    "sram_capture_delay6279925",
-    "sram_capture_delay6379926",
-    "sram_capture_delay6479927",
-    "sram_capture_delay7979942",
-    "sram_capture_delay9179954",
-    "sram_capture_delay9279955",
-    "sram_capture_delay9379956",
-    "u_band._2455_",
-    "u_band._3088_",
-    "u_band._3136_",
-    "u_band_i_u_read_clock_gate_u_cell_early079842",
-    "u_band_q_u_write_clock_gate_u_cell_early079845",
-    "u_chest_u_read_clock_gate_u_cell_early079851",
-    "u_chest_u_write_clock_gate_u_cell_early079848",
-    "u_colbank[2].u_mem.port0_write_data_q[19]$_DFF_P_",
-    "u_colbank[4].u_mem.port0_write_data_q[14]$_DFF_P_",
-    "u_colbank[4].u_mem.port0_write_data_q[1]$_DFF_P_",
-    "u_colbank[4].u_mem.port0_write_data_q[24]$_DFF_P_",
-    "u_colbank[4].u_mem.port0_write_data_q[31]$_DFF_P_",
-    "u_colbank_0__u_mem_u_port0_clock_gate_u_cell_early079856",
-    "u_colbank_1__u_mem_u_port0_clock_gate_u_cell_early079859",
-    "u_colbank_4__u_mem_u_port1_clock_gate_u_cell_early079863",
-    "u_conv._4179_",
-    "u_conv._4820_",
-    "u_conv._5383_",
-    "u_lane[1].u_mac._2133_",
-    "u_lane[1].u_mac._2240_",
-    "u_lane[2].u_mac._3134_",
-    "u_lane[2].u_mac._3165_",
-    "u_lane[3].u_mac._3864_",
-    "u_lane[5].u_mac._2140_",
-    "u_lane[5].u_mac._2680_",
-    "u_regs._0633_",
-    "u_seq._1114_",
-    "u_seq._1125_",
-    "u_stager._1396_",
+    "load_slew75158",
+    "load_slew75159",
+    "load_slew75163",
+    "load_slew75164",
+    "load_slew75185",
+    "load_slew75202",
+    "load_slew75213",
+    "load_slew75364",
+    "load_slew75734",
+    "load_slew75806",
+    "load_slew75812",
+    "load_slew75821",
+    "load_slew75850",
+    "load_slew76125",
+    "load_slew76337",
+    "load_slew76339",
+    "load_slew76542",
+    "load_slew76547",
+    "load_slew76720",
+    "load_slew76749",
+    "load_slew76872",
+    "load_slew76955",
+    "load_slew77016",
+    "load_slew77017",
+    "load_slew77031",
+    "load_slew77143",
+    "load_slew77353",
+    "load_slew77740",
+    "load_slew77759",
+    "load_slew77958",
+    "load_slew78210",
+    "load_slew78226",
+    "load_slew78272",
+    "load_slew78441",
+    "load_slew78508",
+    "load_slew78578",
+    "load_slew78589",
+    "load_slew78848",
+    "load_slew79051",
+    "load_slew79152",
+    "load_slew79231",
+    "load_slew79233",
+    "load_slew79310",
+    "load_slew79320",
+    "load_slew79435",
+    "load_slew80236",
+    "load_slew81091",
+    "max_cap76433",
+    "max_cap76435",
+    "max_cap76449",
+    "max_cap76457",
+    "max_cap76480",
+    "scan_en_tree_31",
+    "scan_en_tree_52",
+    "sram_capture_delay10079859",
+    "sram_capture_delay10179860",
+    "sram_capture_delay11479873",
+    "sram_capture_delay11579874",
+    "sram_capture_delay11679875",
+    "sram_capture_delay13279891",
+    "sram_capture_delay13379892",
+    "sram_capture_delay13479893",
+    "sram_capture_delay14379902",
+    "sram_capture_delay1479773",
+    "sram_capture_delay1579774",
+    "sram_capture_delay16379922",
+    "sram_capture_delay16479923",
+    "sram_capture_delay16579924",
+    "sram_capture_delay18179940",
+    "sram_capture_delay18279941",
+    "sram_capture_delay18379942",
+    "sram_capture_delay19579954",
+    "sram_capture_delay20579964",
+    "sram_capture_delay20679965",
+    "sram_capture_delay22879987",
+    "sram_capture_delay22979988",
+    "sram_capture_delay23079989",
+    "sram_capture_delay3179790",
+    "sram_capture_delay3279791",
+    "sram_capture_delay4879807",
+    "sram_capture_delay4979808",
+    "sram_capture_delay5079809",
+    "sram_capture_delay6979828",
+    "sram_capture_delay7079829",
+    "sram_capture_delay7179830",
+    "sram_capture_delay7279831",
+    "sram_capture_delay7379832",
+    "sram_capture_delay8779846",
+    "sram_capture_delay8879847",
+    "sram_capture_delay9979858",
+    "u_band._1834_",
+    "u_band_i_u_write_clock_gate_u_cell_early079735",
+    "u_band_q_u_write_clock_gate_u_cell_early079741",
+    "u_bfp._1301_",
+    "u_chest_u_read_clock_gate_u_cell_early079747",
+    "u_chest_u_write_clock_gate_u_cell_early079744",
+    "u_colbank[4].u_mem.port0_write_data_q[7]$_DFF_P_",
+    "u_colbank[5].u_mem.port0_write_data_q[20]$_DFF_P_",
+    "u_lane[0].u_mac._2056_",
+    "u_lane[0].u_mac._3517_",
+    "u_lane[0].u_mac._3680_",
+    "u_lane[1].u_mac._2345_",
+    "u_lane[3].u_mac._2078_",
+    "u_lane[4].u_mac._2274_",
+    "u_lane[4].u_mac._2275_",
+    "u_regs._0767_",
+    "u_ring._0488_",
+    "u_ring._0496_",
+    "u_stager._1275_",
+    "u_stager._1367_",
+    "u_stager._1504_",
 ]
 reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
 
