@@ -9,6 +9,9 @@ module praxidike_smg_tb;
   localparam int SLOT_GOAL = 38000;
   localparam int TAIL_GOAL = 7000;
 
+  // the design's default, which the instance below keeps
+  localparam int LANES = 6;
+
   // ports
   logic core_clk;
   logic core_rst_n;
@@ -1328,6 +1331,276 @@ module praxidike_smg_tb;
     end
   endtask
 
+  // lone block of a carrier ending from two cycles before to two cycles after the strobe cycle
+  task automatic test_abandon_first();
+    int offsets [5];
+    int count;
+    watchdog_cycles = 150000;
+    count = 5;
+    offsets = '{-2, -1, 0, 1, 2};
+    clean_slot(2, 3);
+    clear_status();
+
+    for (int round = 0; round < 2; round++)
+      for (int n = 0; n < count; n++) begin
+        int carrier;
+        int antenna;
+        int window;
+        carrier = round;
+        antenna = (round == 0) ? 0 : $urandom_range(ANTENNAS - 1);
+        write_config(random_codes($urandom_range(4, 1), $urandom_range(4, 1)));
+
+        // the lone block, well after the window opens
+        bench.queue_barrier();
+        bench.queue_block(carrier, antenna, random_estimates(), 200, TAPS, TAPS, 0);
+        strobe();
+        window = bench.window_now;
+
+        // the strobe against its 16th beat, with the next slot behind it
+        bench.queue_barrier();
+        bench.queue_slot(random_estimates(), random_estimates(), (round == 0) ? ORDER_CARRIER : ORDER_CARRIER1_FIRST,
+                         0, 1);
+        strobe(S_SLOT_END, 0, 0, offsets[n]);
+        wait_core(2);
+        $display("abandon first: 16th beat of carrier %0d antenna %0d in cycle %0d, strobe cycle %0d",
+                 carrier, antenna, bench.block_end_cycle, bench.last_strobe_cycle);
+        if (bench.block_end_cycle - bench.last_strobe_cycle != offsets[n])
+          fail($sformatf("testbench: 16th beat %0d cycles after the strobe cycle, meant %0d",
+                         bench.block_end_cycle - bench.last_strobe_cycle, offsets[n]));
+        wait_chan_idle();
+        wait_band_idle();
+
+        // in or before the strobe cycle the block abandons its carrier, after it the block is late
+        if (bench.win_state[window][carrier] != ((offsets[n] <= 0) ? C_ABANDONED : C_EMPTY))
+          fail($sformatf("abandon first: carrier %0d of slot window %0d in state %0d", carrier, window,
+                         bench.win_state[window][carrier]));
+        if (bench.win_state[window + 1][0] != C_EMITTED || bench.win_state[window + 1][1] != C_EMITTED)
+          fail($sformatf("abandon first: slot window %0d not delivered", window + 1));
+        expect_status_exact((offsets[n] <= 0) ? 6'b100001 : 6'b101001);
+        clear_status();
+
+        // a second slot closes the first
+        clean_slot($urandom_range(4, 1), $urandom_range(4, 1));
+        if (bench.win_state[window + 2][0] != C_EMITTED || bench.win_state[window + 2][1] != C_EMITTED)
+          fail($sformatf("abandon first: slot window %0d not delivered", window + 2));
+        expect_status_exact(6'b100000);
+      end
+  endtask
+
+  // leading carrier complete, trailing carrier waiting, window closed offset cycles from the leading
+  // carrier's first band beat
+  // a probe case closes the window after that readout, and measures the first band beat from the
+  // completion of the carrier's first block and, with one block waiting, the rise of chan_tready
+  // that shows the lanes took it
+  task automatic waiting_case(smg_codes codes, smg_codes after, int leading, int blocks, bit probe, int offset,
+                              inout int distance, inout int change);
+    smg_estimates taps [2];
+    int trailing;
+    int window;
+    int strobe_cycle;
+    int from_beat;
+    trailing = 1 - leading;
+    taps[0] = random_estimates();
+    taps[1] = random_estimates();
+    write_config(codes);
+    bench.queue_barrier();
+    for (int a = 0; a < ANTENNAS; a++) begin
+      bench.queue_block(leading, a, taps[leading], 0, TAPS, TAPS, 0);
+      if (a < blocks)
+        bench.queue_block(trailing, a, taps[trailing], 0, TAPS, TAPS, 0);
+    end
+    strobe();
+    window = bench.window_now;
+
+    // codes of the next slot, settled well before the close
+    write_config(after);
+    bench.queue_barrier();
+    bench.queue_slot(random_estimates(), random_estimates(), ORDER_CARRIER, 0, 1);
+    while (bench.win_first[window][leading] < 0)
+      @(posedge core_clk);
+    if (probe) begin
+      while (blocks == 1 && !(bench.win_blocks[window][leading] == ANTENNAS &&
+                              bench.chan_ready_rise > bench.win_last_tap[window][leading]))
+        @(posedge core_clk);
+      while (bench.win_state[window][leading] != C_EMITTED)
+        @(posedge core_clk);
+      distance = bench.win_emit_start[window][leading] - bench.win_first[window][leading];
+      if (blocks == 1) begin
+        change = bench.chan_ready_rise - bench.win_emit_start[window][leading];
+        $display("abandon waiting: K %0d, chan_tready up %0d cycles after the first band beat", codes.users[leading],
+                 change);
+      end
+      strobe();
+    end else
+      strobe(S_CYCLE, 0, 0, bench.win_first[window][leading] + distance + offset);
+    strobe_cycle = bench.last_strobe_cycle;
+    wait_chan_idle();
+    wait_band_idle();
+
+    from_beat = strobe_cycle - bench.win_emit_start[window][leading];
+    $display("abandon waiting: K %0d, carrier %0d leading, %0d blocks of carrier %0d waiting, strobe %0d cycles from the first band beat",
+             codes.users[leading], leading, blocks, trailing, from_beat);
+    if (!probe && from_beat != offset)
+      fail($sformatf("testbench: strobe %0d cycles from the first band beat, meant %0d", from_beat, offset));
+    if (bench.win_state[window][leading] != C_EMITTED || bench.win_state[window][trailing] != C_ABANDONED)
+      fail($sformatf("abandon waiting: slot window %0d left carrier states %0d and %0d", window,
+                     bench.win_state[window][0], bench.win_state[window][1]));
+    if (bench.win_state[window + 1][0] != C_EMITTED || bench.win_state[window + 1][1] != C_EMITTED)
+      fail($sformatf("abandon waiting: slot window %0d not delivered", window + 1));
+    expect_status_exact(6'b100001);
+    clear_status();
+  endtask
+
+  // complete slot, then a lone block in the next window closed offset cycles from the slot's last band beat
+  // the probe case measures that beat from the completion of the lone block
+  task automatic lone_block_case(int offset, bit probe, inout int distance);
+    int carrier;
+    int antenna;
+    int window;
+    int strobe_cycle;
+    int from_beat;
+    carrier = $urandom_range(1);
+    antenna = $urandom_range(ANTENNAS - 1);
+    bench.queue_barrier();
+    bench.queue_slot(random_estimates(), random_estimates(), ORDER_CARRIER, 0, 1);
+    strobe();
+    window = bench.window_now;
+    wait_chan_idle();
+
+    bench.queue_barrier();
+    bench.queue_block(carrier, antenna, random_estimates(), 0, TAPS, TAPS, 0);
+    strobe();
+    bench.queue_barrier();
+    bench.queue_slot(random_estimates(), random_estimates(), ORDER_CARRIER, 0, 1);
+    while (bench.win_first[window + 1][carrier] < 0)
+      @(posedge core_clk);
+    if (probe) begin
+      while (bench.win_state[window][1] != C_EMITTED)
+        @(posedge core_clk);
+      wait_core(20);
+      strobe();
+      distance = bench.win_emit_end[window][1] - bench.win_first[window + 1][carrier];
+    end else
+      strobe(S_CYCLE, 0, 0, bench.win_first[window + 1][carrier] + distance + offset);
+    strobe_cycle = bench.last_strobe_cycle;
+    wait_chan_idle();
+    wait_band_idle();
+
+    from_beat = strobe_cycle - bench.win_emit_end[window][1];
+    $display("abandon waiting: lone block of carrier %0d antenna %0d, strobe %0d cycles from the last band beat before",
+             carrier, antenna, from_beat);
+    if (!probe && from_beat != offset)
+      fail($sformatf("testbench: strobe %0d cycles from the last band beat, meant %0d", from_beat, offset));
+    if (bench.win_state[window][0] != C_EMITTED || bench.win_state[window][1] != C_EMITTED ||
+        bench.win_state[window + 1][carrier] != C_ABANDONED)
+      fail($sformatf("abandon waiting: lone block of slot window %0d not abandoned", window + 1));
+    if (bench.win_state[window + 2][0] != C_EMITTED || bench.win_state[window + 2][1] != C_EMITTED)
+      fail($sformatf("abandon waiting: slot window %0d not delivered", window + 2));
+    expect_status_exact(6'b100001);
+    clear_status();
+  endtask
+
+  task automatic test_abandon_waiting();
+    smg_codes codes;
+    smg_codes after;
+    int users [7];
+    int distance;
+    int change;
+    watchdog_cycles = 1200000;
+    users = '{2, 3, 4, 5, 6, 9, 15};
+    codes = random_codes(1, 1);
+    clean_slot(2, 2);
+    clear_status();
+
+    // the sweep sits on the chan_tready rise of the one-block probe and reaches further before it than
+    // after, because chan_tready rises a few cycles after the lanes take the block
+    for (int n = 0; n < 7; n++) begin
+      codes.users[0] = users[n];
+      codes.users[1] = users[n];
+      after = codes.copy();
+      after.users[0] = 1 + n % 2;
+      after.users[1] = 1;
+      waiting_case(codes, after, n % 2, 1, 1, 0, distance, change);
+      if (n > 0)
+        waiting_case(codes, after, n % 2, n + 1, 1, 0, distance, change);
+      for (int offset = change - 7; offset <= change + 3; offset++)
+        waiting_case(codes, after, n % 2, n + 1, 0, offset, distance, change);
+    end
+
+    // the lone block of the next window behind a complete slot at K = 3
+    codes.users[0] = 3;
+    codes.users[1] = 3;
+    write_config(codes);
+    lone_block_case(0, 1, distance);
+    for (int offset = 0; offset <= 6; offset++)
+      lone_block_case(offset, 0, distance);
+  endtask
+
+  // full-rate slot behind the next strobe, optionally with antenna 7 of carrier 0 sent after carrier 1
+  task automatic tail_slot(bit held_back, output int window);
+    smg_estimates taps [2];
+    taps[0] = random_estimates();
+    taps[1] = random_estimates();
+    bench.queue_barrier();
+    if (held_back) begin
+      for (int a = 0; a < ANTENNAS - 1; a++)
+        bench.queue_block(0, a, taps[0], 0, TAPS, TAPS, 0);
+      for (int a = 0; a < ANTENNAS; a++)
+        bench.queue_block(1, a, taps[1], 0, TAPS, TAPS, 0);
+      bench.queue_block(0, ANTENNAS - 1, taps[0], 0, TAPS, TAPS, 0);
+    end else
+      bench.queue_slot(taps[0], taps[1], ORDER_CARRIER, 0, 0);
+    strobe();
+    window = bench.window_now;
+    wait_chan_idle();
+    wait_band_idle();
+  endtask
+
+  // carrier 0 runs first in both orders, and last_carrier sent the slot's last block
+  task automatic check_tail(int window, string order, int last_carrier, int tail_limit);
+    int last_beat;
+    int last_tap;
+    int tail;
+    int slot;
+    if (bench.win_state[window][0] != C_EMITTED || bench.win_state[window][1] != C_EMITTED)
+      fail($sformatf("tail order: slot window %0d not delivered", window));
+    if (bench.win_emit_start[window][0] > bench.win_emit_start[window][1] ||
+        bench.win_last_tap[window][last_carrier] < bench.win_last_tap[window][1 - last_carrier])
+      fail($sformatf("testbench: slot window %0d is not in the %s order", window, order));
+
+    last_beat = bench.win_emit_end[window][1];
+    last_tap = bench.win_last_tap[window][last_carrier];
+    tail = last_beat - last_tap;
+    slot = last_beat - bench.win_strobe[window];
+    $display("tail_order: %s, tail %0d cycles, slot %0d cycles", order, tail, slot);
+    if (tail > tail_limit)
+      fail($sformatf("tail order: %s tail %0d cycles, the bound is %0d", order, tail, tail_limit));
+    if (slot > SLOT_GOAL)
+      fail($sformatf("tail order: %s slot %0d cycles, the goal is at most %0d", order, slot, SLOT_GOAL));
+  endtask
+
+  task automatic test_tail_order();
+    int window;
+    int antenna_cycles;
+    int tail_limit;
+    watchdog_cycles = 90000;
+    antenna_cycles = lane_cycles(USERS_MAX, LANES);
+    tail_limit = 10 * antenna_cycles + 700;
+    $display("tail_order: %0d lane cycles per antenna at K %0d and %0d lanes, tail bound %0d cycles",
+             antenna_cycles, USERS_MAX, LANES, tail_limit);
+    write_config(random_codes(USERS_MAX, USERS_MAX));
+
+    // the antenna in the lanes, the held one and all of carrier 1 lie between the last tap and the last beat
+    tail_slot(1, window);
+    check_tail(window, "carrier 0 antenna 7 last", 0, tail_limit);
+
+    // the next strobe closes the slot before
+    tail_slot(0, window);
+    check_tail(window, "carrier by carrier", 1, TAIL_GOAL);
+    strobe();
+    expect_status_exact(6'b100000);
+  endtask
+
   // run
   initial begin
     bit print_tail;
@@ -1389,6 +1662,9 @@ module praxidike_smg_tb;
       "reset_both": test_reset_both();
       "corners": begin test_corners(); print_tail = 1; end
       "strobe_edge": test_strobe_edge();
+      "abandon_first": test_abandon_first();
+      "abandon_waiting": test_abandon_waiting();
+      "tail_order": test_tail_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -29,7 +29,7 @@ package praxidike_smg_tb_pkg;
   localparam int ST_WINDOW_SKIPPED = 4;
   localparam int ST_SYNCED = 5;
 
-  localparam int WINDOWS = 128;
+  localparam int WINDOWS = 256;
   localparam int RING_GAP = 10;
   localparam int RING_BUSY_CLEAR = 12;
   localparam real WRITE_SETTLE_NS = 800.0;
@@ -56,6 +56,7 @@ package praxidike_smg_tb_pkg;
   localparam int S_MIDBLOCK = 3;
   localparam int S_PRESENTED = 4;
   localparam int S_SLOT_END = 5;
+  localparam int S_CYCLE = 6;
 
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
@@ -124,6 +125,15 @@ package praxidike_smg_tb_pkg;
     if (index == 2)
       return REG_SCRAM1;
     return REG_CHAN0 + 8'(index - 3);
+  endfunction
+
+  // lane cycles of one antenna
+  function automatic int lane_cycles(int users, int lanes);
+    int cycles;
+    cycles = 0;
+    for (int column = 0; column < users; column++)
+      cycles += SAMPLES * (column / lanes + 1) + OFF_SAMPLES * ((users + lanes - 1) / lanes);
+    return cycles;
   endfunction
 
   // one carrier's codes and user count each
@@ -562,6 +572,7 @@ package praxidike_smg_tb_pkg;
     int win_first [WINDOWS][2];
     int win_last_tap [WINDOWS][2];
     int win_state [WINDOWS][2];
+    int win_emit_start [WINDOWS][2];
     int win_emit_end [WINDOWS][2];
     int win_started [WINDOWS][2];
     bit win_figured [WINDOWS];
@@ -626,6 +637,8 @@ package praxidike_smg_tb_pkg;
     bit chan_new_present;
     int chan_gap;
     int chan_last_accept;
+    int chan_ready_rise;
+    bit chan_ready_before;
     int pacing_before;
     int pacing_checks [2];
     bit core_up;
@@ -726,6 +739,8 @@ package praxidike_smg_tb_pkg;
       chan_new_present = 0;
       chan_gap = 0;
       chan_last_accept = 0;
+      chan_ready_rise = -1;
+      chan_ready_before = 0;
       pacing_before = P_UNKNOWN;
       pacing_checks[0] = 0;
       pacing_checks[1] = 0;
@@ -795,6 +810,7 @@ package praxidike_smg_tb_pkg;
         win_first[w][c] = -1;
         win_last_tap[w][c] = -1;
         win_state[w][c] = C_EMPTY;
+        win_emit_start[w][c] = -1;
         win_emit_end[w][c] = -1;
         win_started[w][c] = 0;
       end
@@ -1004,6 +1020,7 @@ package praxidike_smg_tb_pkg;
       model.make_beats(win_codes[best_w], best_c, win_taps[best_w][best_c]);
       expect_queue = model.beats;
       win_state[best_w][best_c] = C_EMITTING;
+      win_emit_start[best_w][best_c] = now;
       expect_window = best_w;
       expect_carrier = best_c;
       expect_index = 0;
@@ -1120,6 +1137,9 @@ package praxidike_smg_tb_pkg;
       chan_fire = chan_holding && core_rst_n === 1'b1 && chan_tready === 1'b1;
       if (chan_fire)
         chan_last_accept = now;
+      if (core_rst_n === 1'b1 && chan_tready === 1'b1 && !chan_ready_before)
+        chan_ready_rise = now;
+      chan_ready_before = core_rst_n === 1'b1 && chan_tready === 1'b1;
     endfunction
 
     // A carrier has left the lanes once its off-diagonal block is read out, but its main block can
@@ -1257,6 +1277,12 @@ package praxidike_smg_tb_pkg;
         S_MIDBLOCK: go = chan_fire && !parse_discard && parse_count == 7;
         S_PRESENTED: go = chan_new_present && parse_at_boundary();
         S_SLOT_END: go = slot_end_meets(strobe_offset);
+        // the offset holds the strobe cycle itself
+        S_CYCLE: begin
+          if (now > strobe_offset)
+            fail($sformatf("testbench: strobe meant for cycle %0d, already past", strobe_offset));
+          go = now == strobe_offset;
+        end
         default: go = !(chan_fire && !parse_discard && parse_count == TAPS - 1);
       endcase
       if (go && time_now < write_settle_until) begin
