@@ -46,7 +46,8 @@ delay is 0.2 ns on every port. In the shift mode both clocks run at 50 ns and ev
 port has 40% of the period, 20 ns. Inputs are driven by ``sky130_fd_sc_hd__buf_2``, and
 outputs see 20 fF, except the band outputs, which see 50 fF. ``scan_en`` is also the test
 enable of every clock gate, and ``scan_mode`` = 1 makes both resets act straight from
-their ports. ``scan_out`` is low until the scan chains are stitched.
+their ports. ``scan_out`` is low until the scan chains are stitched. Outside a reset, ``ring_clk`` may
+stop while no frame is open and no transfer is in flight.
 
 
 Channel estimate stream
@@ -83,17 +84,26 @@ a block. At a block boundary it is 0 while either condition holds:
 * the carrier in process has all eight blocks complete and any complete block, of
   either carrier and from any window, is waiting.
 
-Otherwise it is 1 at a block boundary. When the block presented at a boundary will be
+Otherwise it is 1 at a block boundary. It is also 0 for one cycle at a block boundary at
+the second edge after a strobe that closes a window, and for one cycle when the lanes
+finish a carrier. When the block presented at a boundary will be
 discarded (before the first strobe, in a window that was not opened, or late),
 ``chan_tready`` is 1 for it whatever the conditions say, so such blocks are taken
 without pacing. A repeated block is recognised only from its first beat, so it is paced
-like any other block and then dropped. Because the output is registered, a change of condition shows on
-``chan_tready`` one cycle later.
+like any other block and then dropped. A block whose completion makes a condition true
+gives ``chan_tready`` = 0 from the next edge, so no first beat follows it. Other changes
+show on ``chan_tready`` one cycle later, because the output is registered.
 
 The carrier in process is the carrier whose first block completed first. Its antennas are
 processed in the order in which they complete, whether or not the carrier is complete
 yet. After the lanes have finished its eighth antenna, the next carrier in process is the
 one whose earliest waiting block completed first, which puts an older window first.
+
+The last band beat of a slot leaves within 7,000 cycles of its last tap when the slot's
+last block belongs to the carrier processed second, as it does when the slot is sent
+carrier by carrier or alternating between the carriers. When it belongs to the carrier
+processed first, all of the other carrier follows it, and the tail is up to ten antennas
+of lane time and about 700 cycles (the plan, Throughput and latency).
 
 Slot windows
 ~~~~~~~~~~~~
@@ -101,9 +111,12 @@ Slot windows
 ``slot_strobe`` is a one-cycle pulse. The strobe cycle is the cycle at whose closing edge
 ``slot_strobe`` = 1 is sampled. Strobe N closes window N-1 and opens window N on the
 estimate buffer that the last opened window did not use, and copies the shadow code set
-into that buffer's active set. If that buffer is still in use, because a carrier of its
-last window has not yet been read out or abandoned, window N is not opened and the code
-set is not copied.
+into that buffer's active set. If that buffer is still in use, because the lanes have not
+finished a carrier of its last window and it has not been abandoned, window N is not
+opened and the code set is not copied. A carrier's readout does not hold its buffer, so a
+strobe sampled once ``band_tvalid`` has risen for the last carrier of that window finds
+the buffer free. Strobes may come at any distance of two or more cycles. The first strobe
+and the close of a window that was not opened abandon no carrier.
 
 The estimator must present every block of slot N before strobe N+1, and none of slot N+1
 before the cycle after strobe N+1. A block belongs to the window that was open when its
@@ -127,7 +140,7 @@ transferred in or before the strobe cycle completes in the closing window.
      - none
    * - in a window that was not opened
      - accepted and discarded
-     - WINDOW_SKIPPED
+     - none (the strobe sets WINDOW_SKIPPED)
    * - belongs to the closing window and completes after the strobe (late)
      - accepted and discarded, beats after the strobe not written
      - LATE_BLOCK
@@ -147,7 +160,12 @@ transferred in or before the strobe cycle completes in the closing window.
 
 After core reset the input starts at a block boundary and applies the length rules to
 every beat, but discards every block and sets no status bit until the first strobe. A
-block in progress at the first strobe is completed and discarded without a status bit.
+block in progress at the first strobe is completed and discarded without a status bit
+other than BAD_LENGTH.
+
+A block sets at most one status bit: BAD_LENGTH if it is dropped for its length, also for
+a block begun before the first strobe whose fault is found after it, otherwise
+LATE_BLOCK if it is late from an opened window, otherwise REPEATED.
 A carrier with no block at all in a window is abandoned like any carrier with fewer than
 eight.
 
@@ -205,7 +223,8 @@ B6   data[7:0]                      as B3                       unchanged
 
 A byte on the ring inputs in one ring cycle leaves on ``ring_out_data`` in the next
 cycle, with ``ring_out_valid`` = 1 and ``ring_out_frame`` copied. A cycle without a valid
-input byte gives ``ring_out_valid`` = 0 and ``ring_out_data`` = 0 in the next cycle.
+input byte gives ``ring_out_valid``, ``ring_out_frame`` and ``ring_out_data`` = 0 in the
+next cycle.
 Bytes taken outside a frame, after B6 or before the first frame byte, are forwarded
 unchanged and cause no action. A byte with ``ring_in_frame`` = 1 before B6
 ends the old frame and starts a new one. A write is then not launched, and a read that
@@ -220,7 +239,7 @@ A transfer launched while the ring side sees the core in reset is dropped and co
 DROPS[7:0]. Every write is launched as a transfer to the core, which ignores writes to
 read-only and unmapped addresses. Every read except a read of DROPS is a transfer to the
 core. A read of DROPS is served in the ring domain and completes in the cycle it is
-launched.
+launched, whether or not the ring side sees the core in reset.
 
 Reads are posted. B3 to B6 of an addressed read frame carry the read-data register as it
 was when B2 was taken, which is the result of the last completed read (0 after ring
@@ -274,7 +293,7 @@ Bit  Name            Set when
 1    BAD_LENGTH      a block is dropped for its length
 2    REPEATED        a block repeats a complete (carrier, antenna) of its window
 3    LATE_BLOCK      a block of the closing window completes after the strobe
-4    WINDOW_SKIPPED  a block arrives in a window that was not opened
+4    WINDOW_SKIPPED  a strobe does not open its window
 5    SYNCED          a strobe has been seen since core reset (read only)
 ==== =============== ===========================================================
 
@@ -374,7 +393,8 @@ d is the number of core cycles between the starts of two band operations on one 
      - the commit copies the old shadow value and the write lands in the shadow, taking
        effect at the next commit
    * - commit at a strobe against running work
-     - never meet, because a buffer in use gets no window and so no commit
+     - the commit can meet the readout of that buffer's last carrier, which keeps the
+       user count it started with
    * - status bit set against a write of 1 to it, same core cycle
      - the bit is set, so no event is lost
    * - two status events in one cycle

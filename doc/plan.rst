@@ -350,8 +350,9 @@ The bypass is used at every carrier change, when a waiting update starts one to 
 cycles behind the read-clear of its element, and when the readout reaches an element
 just updated by the last antenna.
 
-When a carrier is abandoned after some of its antennas were accumulated, the rest of its
-work is discarded in the convolver, the lanes and the update pipeline. Any readout
+When a carrier is abandoned after the lanes have started any of its antennas, an antenna
+started in the cycle its window closes included, the rest of its work is discarded in
+the convolver, the lanes and the update pipeline. Any readout
 already running finishes, and all 512 words are cleared before the next carrier's first
 update.
 
@@ -362,10 +363,12 @@ Input, windows and pacing
 Every slot strobe closes the receive window of the slot before and opens a window on the
 estimate buffer that the last opened window did not use. A window whose buffer is still
 in use by older work is not opened, and its blocks are discarded. A carrier whose window
-closes with fewer than eight complete blocks is abandoned. A block presented or started
-in or before the strobe cycle belongs to the closing window, so a block that pacing held
-across the strobe is discarded and never mixes two slots. The interface specification
-gives the exact rules for every kind of block, including late and malformed ones.
+closes with fewer than eight complete blocks is abandoned. The close also counts the
+events of its own cycle, a block that completes in the strobe cycle and an antenna that
+the lanes start then. A block presented or started in or before the strobe cycle belongs
+to the closing window, so a block that pacing held across the strobe is discarded and
+never mixes two slots. The interface specification gives the exact rules for every kind
+of block, including late and malformed ones.
 
 Work follows completion. The carrier whose first block completes first is processed
 first, its antennas in the order in which they complete, whether or not the carrier is
@@ -537,11 +540,23 @@ readout. The margin to 7,000 is about 3,200 cycles. When the estimator is slower
 lanes the antenna before has already finished, and the tail is about 530 + 1,650 + 500 =
 2,700.
 
-The bound holds when the estimator sends the slot carrier by carrier, in either carrier
-order, or alternates between the carriers. Pacing does not hold back the other carrier
-while the carrier in process is incomplete and none of its blocks waits. A sender that
-sends all of one carrier before the last block of the other therefore sees that block
-followed by up to nine antennas of lane time, about 15,000 cycles at six lanes.
+The 7,000-cycle bound holds when the slot's last block belongs to the carrier processed
+second, as it does when the estimator sends the slot carrier by carrier, in either
+carrier order, or alternates between the carriers. Pacing does not hold back the other
+carrier while the carrier in process is incomplete and none of its blocks waits. When
+the slot's last block belongs to the carrier processed first, all of the other carrier
+follows it, because the band memories hold one carrier, and no pacing can do better for
+that order. The tail is then up to ten antennas of lane time and about 700 cycles: the
+antenna in the lanes when the last tap arrives, the last antenna itself and the other
+carrier's eight. At K = 16, full rate and ``band_tready`` high, carrier A's antennas 0
+to 6, then carrier B's eight, then A's antenna 7 give 17,021 cycles from the last tap to
+the last beat at six lanes (bench run tail_order, against 10 x 1,650 + 700), and the same
+count gives about 22,700 at four. The slot still ends within 38,000 cycles (27,641 in
+that run).
+
+The 38,000-cycle figure holds when the lanes are free at the strobe. Work left from the
+slot before, such as a complete carrier that waited behind one abandoned at the close,
+runs first and delays the slot by its lane time.
 
 
 Floorplan and power
