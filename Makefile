@@ -362,8 +362,9 @@ ci:
 # the final one, with the ring domain's report
 # Every check runs even when another fails, and any failure fails the target.
 SIGNOFF_CORES ?= 6
-own-checks: final floorplan-check clock-report sram-margins hold-classes ring-report
+own-checks: final
 	status=0; \
+	$(MAKE) --no-print-directory -k floorplan-check clock-report sram-margins hold-classes ring-report || status=1; \
 	$(MAKE) --no-print-directory -k CHECK_NETLIST=$(FINAL_OUT)/$(DESIGN).v CHECK_DEF=$(FINAL_OUT)/$(DESIGN).def \
 	  scan-shift xcheck utilization banned-cells open-outputs || status=1; \
 	$(MAKE) --no-print-directory eco-kit eco-kit-check || status=1; \
