@@ -786,7 +786,7 @@ Direct taps of the upper nets, or a single wire from their drivers, broke the cl
 slew limit or loaded the tree so that hold between registers failed; run 020 gives the
 variants tried.
 
-Since run 027 each gate takes the net of the tree's third level that gains most,
+Each gate takes the net of the tree's third level that gains most,
 up to 3.0 ns ahead of its leaf, and a gate within 500 um of one that already has a
 branch from the same net shares that branch, so nine branches serve the 18 gates.
 Taken from the clock port's own net, which gains about 0.75 ns more at ss, the 18
@@ -823,18 +823,17 @@ The capture registers of a port follow one another in their scan chain
 earlier-clocked flop and needs hold padding for the delay. Without that the hold repair
 added about 1,600 buffers more, and the layout ended at 51.2% of the core. Where such a
 group starts a chain, its first register takes ``scan_in`` and counts as a port
-register, whose clock sign-off holds within 0.5 ns of the port registers' mean; two
-chains do, and the release run failed on it (run 028). The buffers stand beside the
-driver of the gate's clock, so that they keep out of the channels at the macros'
-corners, and the last of them drives the wire to the gate, which reached 1.137 ns of
-slew at ss on one gate. Both are open.
+register, whose clock sign-off holds within 0.5 ns of the port registers' mean. In run
+029 one chain does (chain 3), and sign-off's port skew fails on it. The buffers stand
+beside the driver of the gate's clock, so that they keep out of the channels at the
+macros' corners, and the last of them drives the wire to the gate, which reaches 0.650
+and 0.586 ns of slew at ss on two gates (0.801 ns on one after the ECO). Both are open.
 
-In run 027 the flow put 186 buffers ahead of the 15 capture gates and two on the band's
-write stage. The capture clocks arrive 3.05 to 4.10 ns after the macros' clocks at ss
-and 1.07 to 1.45 ns after them at ff. Hold into the macro pins keeps 0.791 ns at ss and
-0.063 ns at ff, against needs of 0.24 and 0.04 ns. The ECO takes out capture buffers
-where the update's figures leave less than the guard at ff, and balances the rest again
-(section ECO).
+In run 029 the flow put 216 buffers ahead of the 15 capture gates, 8 to 22 a gate, and
+two on the band's write stage. Hold into the macro pins keeps 0.673 ns at ss and
+0.034 ns at ff, against needs of 0.24 and 0.04 ns, so the own check misses at ff by
+6 ps. The ECO takes out capture buffers where the update's figures leave less than the
+guard at ff, 32 in run 029, and balances the rest again (section ECO).
 
 Clock tree
 ~~~~~~~~~~
@@ -970,21 +969,21 @@ closes 3.29 ns after it on the 32x256 macro's port 0 (the read of 7.919 ns less 
 half period, and the fastest precharge with wires, 3.458 ns), and opens 1.54 ns and
 closes 3.12 ns after it on port 1. The capture register's setup and hold, the 0.4 ns
 of setup uncertainty and the variation of the clock paths between the macro and the
-register must fit in it, and they fill most of it. Since run 027 the flow clocks each capture
-later by the port's share of that window (section Read capture clocks): with the
-capture there, the read margin and the hold past the precharge at ss add up to -0.88
-to +0.34 ns over the 15 read ports (``make sram-margins``, run 027), and the sum falls
-by about 0.1 ns for each ns of delay, since the variation grows with the clock paths.
-So the two cannot both be met at ss on most ports, whatever the clocking, and the read
-at ss is a listed miss. Its best figure is the least margin of run 027, -0.604 ns on
-port 0 of the second column bank, against -3.266 ns before the captures were delayed.
-At ff the wires slow the 32x256 macro's precharge from 1.29 to 1.66 ns (port 1) and
-from 1.35 to 2.08 ns (port 0), and the captures keep 0.365 to 0.864 ns past it.
+register must fit in it, and they fill most of it. The flow clocks each capture later
+by the port's share of that window (section Read capture clocks). With the capture
+there, the read margin and the hold past the precharge at ss add up to -0.83 to +0.33
+ns over the 15 read ports (``make sram-margins``, run 029), and the sum falls by about
+0.1 ns for each ns of delay, since the variation grows with the clock paths. So the two
+cannot both be met at ss on most ports, whatever the clocking, and the read at ss is a
+listed miss. In run 029 ten of the 15 ports miss, by up to 0.630 ns on port 0 of the
+second column bank, and the captures miss the precharge at ss by up to 0.698 ns. At ff
+the wires slow the 32x256 macro's precharge from 1.29 to 1.66 ns (port 1) and from 1.35
+to 2.08 ns (port 0), and the captures keep 0.279 to 0.857 ns past it.
 
 The ECO's extraction reads 8.718 ns on port 0 and precharges from 3.586 ns at ss, and
 from 1.667 ns at ff. The ECO keeps its 0.3 ns at ff by taking capture buffers out on
-the column banks' port 0, so there its read margin at ss falls to -1.579 ns, and the
-sums at ss are -1.63 to -0.29 ns. The 32x512 macro's figures are its own without wires
+the column banks' port 0, so there its read margin at ss falls to -2.187 ns (run 029),
+and the sums at ss are -2.14 to -0.39 ns. The 32x512 macro's figures are its own without wires
 scaled by the 32x256 macro's ratio on the same port, or the 32x256 macro's own where
 that is the earlier precharge, and are estimates like all of these. Its runs on the
 extraction would take about five hours. A read followed by a write, which the column
@@ -1020,18 +1019,12 @@ as the 32x512 macro's (three rounds at tt and ss, two at ff), and need at most 0
 at tt, 0.339 ns at ss and 0.198 ns at ff (within 16 ps). These are estimates without the
 macros' wires, but they stand against the view.
 
-Since release 1.3 both modes' constraints check hold at the SRAM clock pins with 0.44 ns
-of uncertainty in place of 0.05 ns: the simulated hold at ff and tt then known, at most
-0.333 ns, less the view's, plus the 0.05 ns of the other registers. The later rounds put
-the largest need at tt and ff at 0.260 ns (the 32x512 chip select and mask at tt, upper
-ends; at ff at most 0.214 ns), which the 0.44 ns covers with 0.074 ns to spare. At ss
-the largest is 0.351 ns (the 32x512 data registers), so ``make sram-margins`` fails
-unless hold into the SRAM inputs keeps 0.02 ns more at ss (0.351 + 0.056 + 0.05 -
-0.44, rounded up). The 32x256 macro's data and mask registers, simulated since, need
-less than that at every corner. Release 1.3 held 0.67 ns there, since its simulations
-left the 32x256 port 0 chip select at ss between 0.333 and 1.000 ns. Release 1.2 had
-neither: taken at the simulated figures, its least hold into an SRAM address pin was
-about -0.06 ns at ff.
+Both modes' constraints check hold at the SRAM clock pins with 0.44 ns of uncertainty in
+place of 0.05 ns: the 0.05 ns of the other registers, plus a need of 0.334 ns less the
+view's -0.056 ns. The largest need at tt and ff is 0.260 ns (the 32x512 chip select and
+mask at tt, upper ends; at ff at most 0.214 ns), which the 0.44 ns covers with 0.074 ns
+to spare. At ss the largest is 0.351 ns (the 32x512 data registers). The 32x256 macro's
+data and mask registers need less than that at every corner.
 
 With the uncertainty alone the hold repairs took 2,238 buffers and 51.06% of the core,
 over the own check's 51% (run 020). The SRAM ports are clocked early instead (section
@@ -1047,8 +1040,9 @@ the pins, since the data pins reach the registers through short wires. The resis
 which the extraction leaves out, adds at most the clock net's lumped resistance times
 its capacitance, 0.098 ns. ``make sram-margins`` therefore holds 0.24 ns more than the
 0.44 ns at ss (0.351 + 0.125 + 0.098 + 0.056 + 0.05 - 0.44) and 0.04 ns at ff
-(0.214 + 0.055 + 0.098 + 0.056 + 0.05 - 0.44), rounded up, and both versions meet it
-in both modes (run 026).
+(0.214 + 0.055 + 0.098 + 0.056 + 0.05 - 0.44), rounded up. In run 029 the frozen
+version keeps 0.673 ns at ss and 0.034 ns at ff, 6 ps short of the need at ff, and the
+ECO version keeps 0.972 and 0.116 ns.
 
 The late kit update bans the dlygate4sd, dlymetal6s and clkdlybuf4s families and the
 drive-1 a2111oi, o2111ai and a41oi cells, and raises wire capacitance on met1 to met4.

@@ -50,6 +50,13 @@ lengths 1,200 to 1,201, scan shift, four-state reset, banned cells, open outputs
 report, hold classes, ring report, the ECO's 1.85% of changed cells, and both netlist
 proofs).
 
+Correction (run 029): in this run the failing SRAM margin check stopped ``make
+own-checks`` of the frozen version, whose other checks were prerequisites of the same
+target, so the frozen version's hold classes, ring report, scan shift, four-state
+check, utilization, banned cells and open outputs did not run here. The list above
+holds for the ECO version, whose checks run under make -k. Commit 2bff738 runs every
+own check of the frozen version too.
+
 Not done
 --------
 

@@ -74,6 +74,12 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 028   dd31edb  release   6, 41,210    +0.297  0     +0.082   0     0 markers  0      release run, clean checkout:
                          and 41,647   and     and   and                              SIGNOFF FAIL both (port skew,
                                       +0.189  0     +0.095                           slew; ECO also frozen, record)
+029   7832422  sign-off  6, 41,217    +0.227  0     +0.057   0     0 markers  0      sequencer mended, clean
+                         and 41,690   and     and   and                              checkout, --record: SIGNOFF
+                                      +0.164  0     +0.095                           OPEN both (port skew, slew)
+030   6fdbf1c  sign-off  6, 41,217    +0.227  0     +0.057   0     0 markers  0      clean checkout, the same DEF
+                         and 41,690   and     and   and                              files as 029: SIGNOFF OPEN
+                                      +0.164  0     +0.095                           both, record passed
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
@@ -91,9 +97,10 @@ layout and simulated with their wires, and the SRAM margin check on both version
 both modes, on the layouts of runs 021 and 022; no layout run), and
 027-sram-read-window.rst (three attempts at the SRAM read at ss; the flow's own
 timing of attempt 1, sign-off's figures of the kept layout), and
-028-release-1.4-attempt.rst (the failed release run of that layout). Runs
+028-release-1.4-attempt.rst (the failed release run of that layout), and
+029-abandon-close-layout.rst (the layout of the mended sequencer, runs 029 and 030). Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
-is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of the
-passing run, written by the sign-off command's ``--record`` option, which the record
+is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of run
+029, written by the sign-off command's ``--record`` option, which the record
 check holds later runs to.
