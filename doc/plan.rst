@@ -761,7 +761,7 @@ registers. Up to release 1.2 the SRAMs were clocked so: in run 016 the SRAM cloc
 arrived within 0.13 ns of the registers at ff, and hold at the macro pins rested on
 that balance and on the view's hold.
 
-Since release 1.3 the ports are clocked early. After the tree is built,
+The ports are clocked early. After the tree is built,
 flow/sram_clock.tcl walks up from each of the 18 port clock gates through the tree's
 buffers and pairs of inverters, and moves the gate's clock pin to the lowest net of
 the same polarity whose arrival at ss is 1.2 ns ahead of the gate's, counting 0.15 ns
@@ -992,8 +992,8 @@ banks' port 0 sees, is not simulated.
 The late kit update raises the capacitance of met1 to met4, which the macros' wires
 use as much as the block's, so it reaches their reads too. An extraction with the
 update's capacitance gives the 32x256 macro's read at ss 8.718 ns, and the ECO
-version's check (``make eco-sram-margins``) takes it. On the layout of release 1.3,
-before the captures were delayed, its read paths fell to -4.057 and -4.017 ns.
+version's check (``make eco-sram-margins``) takes it, and on the ECO of run 029 the
+read paths miss by up to 2.187 ns.
 
 The view gives no precharge arc. ``dout`` changes after the rising edge that captures
 it, at least 1.58 ns later at ff with the wires and the variation (32x256, port 1). No
