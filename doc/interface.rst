@@ -84,11 +84,11 @@ a block. At a block boundary it is 0 while either condition holds:
 * the carrier in process has all eight blocks complete and any complete block, of
   either carrier and from any window, is waiting.
 
-Otherwise it is 1 at a block boundary. It is also 0 for one cycle at a block boundary at
-the second edge after a strobe that closes a window, and for one cycle when the lanes
-finish a carrier. When the block presented at a boundary will be
-discarded (before the first strobe, in a window that was not opened, or late),
-``chan_tready`` is 1 for it whatever the conditions say, so such blocks are taken
+Otherwise it is 1 at a block boundary. In an opened window it is also 0 for one cycle at
+a block boundary at the second edge after its strobe, if the window before was opened
+too, and for one cycle when the lanes finish a carrier. When the block presented at a
+boundary will be discarded (before the first strobe, in a window that was not opened, or
+late), ``chan_tready`` is 1 for it whatever the conditions say, so such blocks are taken
 without pacing. A repeated block is recognised only from its first beat, so it is paced
 like any other block and then dropped. A block whose completion makes a condition true
 gives ``chan_tready`` = 0 from the next edge, so no first beat follows it. Other changes
@@ -113,10 +113,12 @@ Slot windows
 estimate buffer that the last opened window did not use, and copies the shadow code set
 into that buffer's active set. If that buffer is still in use, because the lanes have not
 finished a carrier of its last window and it has not been abandoned, window N is not
-opened and the code set is not copied. A carrier's readout does not hold its buffer, so a
-strobe sampled once ``band_tvalid`` has risen for the last carrier of that window finds
-the buffer free. Strobes may come at any distance of two or more cycles. The first strobe
-and the close of a window that was not opened abandon no carrier.
+opened and the code set is not copied. A carrier's readout does not hold its buffer. The
+lanes finish a carrier within 15 ceil(K/L) cycles of its first band beat, where L is the
+number of lanes, so a strobe sampled 60 or more cycles after the first band beat of the
+last carrier of that window is valid finds the buffer free. Strobes may come at any
+distance of two or more cycles. The first strobe and the close of a window that was not
+opened abandon no carrier.
 
 The estimator must present every block of slot N before strobe N+1, and none of slot N+1
 before the cycle after strobe N+1. A block belongs to the window that was open when its
