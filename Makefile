@@ -63,7 +63,7 @@ FLOORPLAN_INPUTS := $(FLOW_INPUTS) $(KIT_COPY)/kit.done
 PLACE_INPUTS := $(addprefix flow/,io.tcl scan_stitch.tcl scan_enable.tcl tie_padding.tcl report_place.tcl \
                 equivalence_netlist.tcl)
 CTS_INPUTS := constraints/shift.sdc flow/shift_mode.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clock.tcl flow/sweep_open_outputs.tcl flow/report_stage.tcl
-ROUTE_INPUTS := flow/shift_mode.tcl flow/global_route.tcl flow/route_repair.tcl flow/route_slew.tcl flow/sweep_open_outputs.tcl flow/antennas.tcl flow/antennas_route.tcl flow/report_stage.tcl flow/report_route.tcl
+ROUTE_INPUTS := flow/shift_mode.tcl flow/global_route.tcl flow/route_repair.tcl flow/capture_trim.tcl flow/sram_clock.tcl flow/tie_padding.tcl flow/route_slew.tcl flow/sweep_open_outputs.tcl flow/antennas.tcl flow/antennas_route.tcl flow/report_stage.tcl flow/report_route.tcl
 FINAL_INPUTS := flow/report_stage.tcl flow/gds_final.py
 SYNTH_STAMP := $(STAMPS)/synth-$(call hash,$(SYNTH_INPUTS))
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call hash,$(FLOORPLAN_INPUTS))

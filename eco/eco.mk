@@ -15,8 +15,10 @@ eco-kit-check:
 	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 eco/check_kit.py --kit $(ECO_KIT)
 
 # the read capture delay of the flow's clock tree stage (flow/config.mk)
-ECO_CAPTURE_SETTINGS := SRAM_CAPTURE_BUFFER=sky130_fd_sc_hd__clkbuf_2 SRAM_CAPTURE_CARRY_BUFFER=sky130_fd_sc_hd__clkbuf_1 \
-                        SRAM_CAPTURE_GUARD=0.15 SRAM_CAPTURE_FAST_GUARD=0.3 SRAM_CAPTURE_MAX_BUFFERS=32 SRAM_CAPTURE_CARRY_DEPTH=3
+# A buffer added on the routed wires came out 7 ps under its estimate past the
+# precharge at ff, so the guard there is 0.32 ns.
+ECO_CAPTURE_SETTINGS := SRAM_CAPTURE_BUFFER=sky130_fd_sc_hd__clkbuf_2 SRAM_CAPTURE_CARRY_BUFFER=sky130_fd_sc_hd__clkbuf_1 SRAM_CAPTURE_SLEW=0.35 \
+                        SRAM_CAPTURE_GUARD=0.15 SRAM_CAPTURE_FAST_GUARD=0.32 SRAM_CAPTURE_MAX_BUFFERS=32 SRAM_CAPTURE_CARRY_DEPTH=3
 
 # the frozen layout under the patched kit, then repaired on a copy
 ECO_OUT := build/eco

@@ -1,4 +1,7 @@
-# Nets that the routed extraction puts over the slew limit's margin first.
+# The read captures and the SRAM inputs' hold on the routed wires first, then
+# the nets that the routed extraction puts over the slew limit's margin.
+source [file join [file dirname [info script]] capture_trim.tcl]
+capture_trim
 source [file join [file dirname [info script]] route_slew.tcl]
 route_slew_repair
 

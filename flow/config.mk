@@ -100,6 +100,14 @@ export SRAM_CAPTURE_FAST_GUARD = 0.3
 export SRAM_CAPTURE_MAX_BUFFERS = 32
 export SRAM_CAPTURE_CARRY_DEPTH = 3
 export SRAM_CAPTURE_CARRY_BUFFER = sky130_fd_sc_hd__clkbuf_1
+# The buffer at a capture gate drives the wire from the tree's area to the
+# gate: clkbuf_1 there gave the gate 0.80 ns of slew after the ECO.
+export SRAM_CAPTURE_SLEW = 0.35
+# Routed, hold into the SRAM inputs at the fast corner keeps the 0.04 ns that
+# the SRAM margin check holds, and 0.03 ns more for the new buffers' wires
+# (capture_trim.tcl).
+export SRAM_INPUT_HOLD = 0.07
+export SRAM_INPUT_HOLD_BUFFER = sky130_fd_sc_hd__buf_1
 
 # repair, at both corners
 # Hold is repaired with 0.1 ns in hand, which the extracted wires of the fast
@@ -116,6 +124,7 @@ export SLEW_MARGIN = 10
 # puts over this slew are sized up, and their nets routed again (route_slew.tcl)
 export ROUTE_SLEW_LIMIT = 0.48
 export ROUTE_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ROUTE_FAST_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

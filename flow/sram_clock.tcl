@@ -237,11 +237,21 @@ proc corner_args {name} {
     return {}
 }
 
+# A pin's early arrival of the rising clock in one corner. A session with both
+# corners gives it as a property for the fast corner only, so it is read from
+# the arrival report.
+proc corner_early_rise {pin corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 6 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):} $text -> arrival]} {
+        utl::error FLW 826 "no rising clock arrival at [get_full_name $pin] in corner $corner"
+    }
+    return $arrival
+}
+
 # Least read margin at ss of a port's dout pins, and least hold past the
-# precharge at ss and at ff. A session with both corners gives a pin's early
-# arrival at the fast corner only, so the macro's clock edge at ss is taken
-# from its dout arrival there, less the view's clock to dout delay at ff, which
-# is one typical view at both corners but for the clock's slew.
+# precharge at ss and at ff.
 proc capture_margins {sram port read ss_precharge ff_precharge} {
     set name [$sram getName]
     set clock [get_pins "$name/clk$port"]
@@ -250,8 +260,8 @@ proc capture_margins {sram port read ss_precharge ff_precharge} {
     set ss_margin ""
     set ff_margin ""
     set launch_fall [get_property $clock arrival_max_fall]
-    set ff_fall [get_property $clock arrival_min_fall]
     set ff_rise [get_property $clock arrival_min_rise]
+    set ss_rise [corner_early_rise $clock slow]
     foreach iterm [$sram getITerms] {
         set mterm [[$iterm getMTerm] getName]
         if {![string match "dout$port*" $mterm] || [$iterm getNet] eq "NULL"} continue
@@ -266,19 +276,13 @@ proc capture_margins {sram port read ss_precharge ff_precharge} {
                 set read_margin $margin
             }
         }
-        set view_delay ""
-        foreach corner {fast slow} precharge [list $ff_precharge $ss_precharge] {
+        foreach corner {fast slow} precharge [list $ff_precharge $ss_precharge] \
+            edge_rise [list $ff_rise $ss_rise] {
             set paths [find_timing_paths -from $pin -path_delay min -group_path_count 1 -endpoint_path_count 1 \
                 {*}[corner_args $corner]]
             if {![llength $paths]} continue
             set path [lindex $paths 0]
             set launch [get_property [lindex [get_property $path points] 0] arrival]
-            if {$corner eq "fast"} {
-                set view_delay [expr {$launch - $ff_fall}]
-                set edge_rise $ff_rise
-            } else {
-                set edge_rise [expr {$launch - $view_delay - $period / 2}]
-            }
             set required [get_property $path required]
             while {$required - $edge_rise > $period / 2} {
                 set required [expr {$required - $period}]
@@ -357,29 +361,98 @@ proc late_gates {registers guard} {
     return $gates
 }
 
+# the delay buffer that drives a gate's clock pin, or ""
+proc gate_delay_buffer {gate} {
+    set driver [net_driver [[$gate findITerm CLK] getNet]]
+    if {$driver ne "" && [string match sram_capture_delay* [[$driver getInst] getName]]} {
+        return [$driver getInst]
+    }
+    return ""
+}
+
+# A new buffer goes in ahead of the one that drives the gate, and beside it,
+# so that the buffer at the gate keeps its wire and its size, and a routed
+# layout keeps its wires but for a short net. The first buffer goes in beside
+# the driver of the gate's clock, in the tree's area and not at the macro's
+# corner, where the gate sits among the port's wires.
 proc delay_gate {gate name {cell ""}} {
     if {$cell eq ""} {
         set cell $::env(SRAM_CAPTURE_BUFFER)
     }
-    # beside the driver of the gate's clock, in the tree's area and not at the
-    # macro's corner, where the gate sits among the port's wires
-    set box [[[net_driver [[$gate findITerm CLK] getNet]] getInst] getBBox]
+    set last [gate_delay_buffer $gate]
+    if {$last ne ""} {
+        set load [get_pins "[$last getName]/A"]
+        set box [$last getBBox]
+    } else {
+        set load [get_pins "[$gate getName]/CLK"]
+        set box [[[net_driver [[$gate findITerm CLK] getNet]] getInst] getBBox]
+    }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell $cell \
-        -buffer_name $name -net_name $name \
+    insert_buffer -load_pins $load -buffer_cell $cell -buffer_name $name -net_name $name \
         -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }
 
-# the last buffer put ahead of a gate comes out again
-proc undelay_gate {gate} {
-    set clock_pin [$gate findITerm CLK]
-    set buffer [[net_driver [$clock_pin getNet]] getInst]
+proc remove_delay_buffer {buffer} {
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm X] getNet]
-    $clock_pin disconnect
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+    }
     odb::dbInst_destroy $buffer
-    $clock_pin connect $input
+    foreach iterm $loads {
+        $iterm connect $input
+    }
     odb::dbNet_destroy $output
+}
+
+# The buffer ahead of the one at the gate comes out, or that one where it is
+# the only one.
+proc undelay_gate {gate} {
+    set last [gate_delay_buffer $gate]
+    if {$last eq ""} {
+        utl::error FLW 820 "no delay buffer ahead of [$gate getName]"
+    }
+    set upstream [net_driver [[$last findITerm A] getNet]]
+    if {$upstream ne "" && [string match sram_capture_delay* [[$upstream getInst] getName]]} {
+        remove_delay_buffer [$upstream getInst]
+    } else {
+        remove_delay_buffer $last
+    }
+}
+
+# The buffer at the gate drives the wire from the tree's area to the gate. It
+# is sized up while the gate's clock pin sees more than SRAM_CAPTURE_SLEW ns.
+proc size_gate_buffer {gate} {
+    set last [gate_delay_buffer $gate]
+    if {$last eq ""} {
+        return 0
+    }
+    set pin [get_pins "[$gate getName]/CLK"]
+    set sized 0
+    while {[get_property $pin slew_max] > $::env(SRAM_CAPTURE_SLEW)} {
+        if {![regexp {^(.*_)(\d+)$} [[$last getMaster] getName] -> family drive]} break
+        set larger ""
+        foreach size {2 4 8 16} {
+            if {$size > $drive && [[ord::get_db] findMaster $family$size] ne "NULL"} {
+                set larger $family$size
+                break
+            }
+        }
+        if {$larger eq ""} break
+        replace_cell [$last getName] $larger
+        incr sized
+    }
+    if {$sized} {
+        utl::info FLW 821 [format "%s: the buffer at the gate becomes %s, %.3f ns of slew" [$gate getName] \
+            [[$last getMaster] getName] [get_property $pin slew_max]]
+    }
+    return $sized
 }
 
 # One buffer ahead of each gate of the registers that run short after the
@@ -437,14 +510,81 @@ proc carry_delay {gate registers guard} {
     return $delayed
 }
 
+# Buffers ahead of a port's capture gate come out, then go in, until the
+# capture lies at the middle of its window. Returns the buffers added and
+# taken out, and the gates that the delay was carried on to.
+proc balance_capture {sram port figures gate registers} {
+    set guard $::env(SRAM_CAPTURE_GUARD)
+    set fast_guard $::env(SRAM_CAPTURE_FAST_GUARD)
+    lassign [capture_margins $sram $port {*}$figures] read_margin ss_margin ff_margin
+
+    # A capture already delayed, as the ECO finds the frozen layout's, first
+    # loses buffers while it holds too little past the precharge at ff, or
+    # lies past the middle of the window at ss.
+    set removed 0
+    while {[string match sram_capture_delay* [[[net_driver [[$gate findITerm CLK] getNet]] getInst] getName]]} {
+        if {$ff_margin >= $fast_guard && $ss_margin >= $read_margin} break
+        undelay_gate $gate
+        lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
+        if {$ff_margin >= $fast_guard && min($next_read, $next_ss) <= min($read_margin, $ss_margin)} {
+            delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
+            break
+        }
+        lassign [list $next_read $next_ss $next_ff] read_margin ss_margin ff_margin
+        incr removed
+    }
+    set count 0
+    set carried {}
+    # Each buffer must raise the lesser of the read margin and the hold past
+    # the precharge at ss, so the capture stops at the middle of the window
+    # between them, and must leave the guard past the precharge at ff.
+    while {$read_margin < $guard} {
+        if {$count >= $::env(SRAM_CAPTURE_MAX_BUFFERS)} {
+            utl::warn FLW 813 "[$gate getName]: $count buffers leave a read margin of [format %.3f $read_margin] ns"
+            break
+        }
+        delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
+        lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
+        if {$next_ff < $fast_guard || min($next_read, $next_ss) <= min($read_margin, $ss_margin)} {
+            undelay_gate $gate
+            break
+        }
+        set followers {}
+        if {[own_setup $registers] < $guard} {
+            set followers [carry_delay $gate $registers $guard]
+            if {$followers eq "lost"} {
+                undelay_gate $gate
+                break
+            }
+            lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
+        }
+        if {$next_read <= $read_margin} {
+            # on wires still extracted before the change, a net that lost or
+            # gained a pin can time faster than it will be
+            utl::warn FLW 814 "[$gate getName]: a clock buffer ahead of the gate did not delay its registers"
+            foreach follower $followers {
+                undelay_gate $follower
+            }
+            undelay_gate $gate
+            break
+        }
+        set read_margin $next_read
+        set ss_margin $next_ss
+        set ff_margin $next_ff
+        incr count
+        foreach follower $followers {
+            dict incr carried [$follower getName]
+        }
+    }
+    list $count $removed $carried
+}
+
 # Where the capture registers' own paths run short, the gates of the registers
 # that they reach are delayed with them, one buffer a round, as long as those
 # registers' own paths keep the guard too. The band update's adder then keeps
 # its cycle.
 proc sram_capture_delay {} {
     set block [ord::get_db_block]
-    set guard $::env(SRAM_CAPTURE_GUARD)
-    set fast_guard $::env(SRAM_CAPTURE_FAST_GUARD)
     set total 0
     set ::sram_capture_serial 0
     # the macros first, since buffers taken out below leave the block's list stale
@@ -488,72 +628,24 @@ proc sram_capture_delay {} {
                 utl::error FLW 810 "[$sram getName] port $port captures behind [llength $gates] gates"
             }
             set gate [lindex $gates 0]
-            lassign [capture_margins $sram $port {*}$figures] read_margin ss_margin ff_margin
-            set start $read_margin
-
-            # A capture already delayed, as the ECO finds the frozen layout's, first
-            # loses buffers while it holds too little past the precharge at ff, or
-            # lies past the middle of the window at ss.
-            set removed 0
-            while {[string match sram_capture_delay* [[[net_driver [[$gate findITerm CLK] getNet]] getInst] getName]]} {
-                if {$ff_margin >= $fast_guard && $ss_margin >= $read_margin} break
-                undelay_gate $gate
-                lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
-                if {$ff_margin >= $fast_guard && min($next_read, $next_ss) <= min($read_margin, $ss_margin)} {
-                    delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
-                    break
+            lassign [capture_margins $sram $port {*}$figures] start
+            size_gate_buffer $gate
+            lassign [balance_capture $sram $port $figures $gate $registers] count removed carried
+            # a larger buffer at the gate, sized once the first one is in, is faster
+            if {[size_gate_buffer $gate]} {
+                lassign [balance_capture $sram $port $figures $gate $registers] more fewer also
+                incr count $more
+                incr removed $fewer
+                dict for {name buffers} $also {
+                    dict incr carried $name $buffers
                 }
-                lassign [list $next_read $next_ss $next_ff] read_margin ss_margin ff_margin
-                incr removed
             }
             if {$removed} {
                 utl::info FLW 819 "[$gate getName]: $removed buffers taken out"
             }
-            set count 0
-            set carried {}
-            # Each buffer must raise the lesser of the read margin and the hold past
-            # the precharge at ss, so the capture stops at the middle of the window
-            # between them, and must leave the guard past the precharge at ff.
-            while {$read_margin < $guard} {
-                if {$count >= $::env(SRAM_CAPTURE_MAX_BUFFERS)} {
-                    utl::warn FLW 813 "[$gate getName]: $count buffers leave a read margin of [format %.3f $read_margin] ns"
-                    break
-                }
-                delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
-                lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
-                if {$next_ff < $fast_guard || min($next_read, $next_ss) <= min($read_margin, $ss_margin)} {
-                    undelay_gate $gate
-                    break
-                }
-                set followers {}
-                if {[own_setup $registers] < $guard} {
-                    set followers [carry_delay $gate $registers $guard]
-                    if {$followers eq "lost"} {
-                        undelay_gate $gate
-                        break
-                    }
-                    lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
-                }
-                if {$next_read <= $read_margin} {
-                    # on wires still extracted before the change, a net that lost or
-                    # gained a pin can time faster than it will be
-                    utl::warn FLW 814 "[$gate getName]: a clock buffer ahead of the gate did not delay its registers"
-                    foreach follower $followers {
-                        undelay_gate $follower
-                    }
-                    undelay_gate $gate
-                    break
-                }
-                set read_margin $next_read
-                set ss_margin $next_ss
-                set ff_margin $next_ff
-                incr count
-                foreach follower $followers {
-                    dict incr carried [$follower getName]
-                }
-            }
+            lassign [capture_margins $sram $port {*}$figures] read_margin ss_margin ff_margin
             incr total $count
-            utl::info FLW 811 [format "%s port %d: %d buffers ahead of %s, read margin at ss %.3f to %.3f ns, past the precharge %.3f ns at ss and %.3f ns at ff" \
+            utl::info FLW 811 [format "%s port %d: %d buffers added ahead of %s, read margin at ss %.3f to %.3f ns, past the precharge %.3f ns at ss and %.3f ns at ff" \
                 [$sram getName] $port $count [$gate getName] $start $read_margin $ss_margin $ff_margin]
             dict for {name buffers} $carried {
                 utl::info FLW 816 "$name: $buffers buffers carried on"
@@ -561,5 +653,47 @@ proc sram_capture_delay {} {
             }
         }
     }
-    utl::info FLW 812 "$total buffers delay the SRAM read captures"
+    utl::info FLW 812 "$total buffers added to delay the SRAM read captures"
+}
+
+# Hold into the SRAM inputs at the fast corner comes from the early SRAM clocks
+# and the wires to the pins, so the repairs on estimated wires can leave it short
+# once routed. Each input pin under the target gets buffers of its own beside its
+# driver, one at a time.
+proc sram_input_hold {target cell} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[string match clk* [[$iterm getMTerm] getName]]} continue
+            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    set short {}
+    foreach path [find_timing_paths -to $pins -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $target {*}[corner_args fast]] {
+        lappend short [get_full_name [get_property $path endpoint]]
+    }
+    set added 0
+    foreach name $short {
+        set pin [get_pins $name]
+        for {set count 0} {$count < 4} {incr count} {
+            set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1 \
+                {*}[corner_args fast]] 0]
+            set slack [get_property $path slack]
+            if {$slack >= $target} break
+            set driver [$block findInst [get_full_name [get_cells -of_objects [get_property $path startpoint]]]]
+            set box [$driver getBBox]
+            insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name sram_input_hold -net_name sram_input_hold \
+                -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+            incr added
+        }
+        utl::info FLW 822 [format "%s: %d buffers, hold %.3f ns at the fast corner" $name $count \
+            [get_property [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1 \
+            -endpoint_path_count 1 {*}[corner_args fast]] 0] slack]]
+    }
+    utl::info FLW 823 "$added buffers added for hold into [llength $short] SRAM input pins"
 }
