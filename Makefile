@@ -60,7 +60,7 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOW_INPUTS := $(NETLIST) constraints/func.sdc constraints/flow.sdc flow/config.mk tools/tools.mk \
                $(addprefix flow/,floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl export.tcl)
 FLOORPLAN_INPUTS := $(FLOW_INPUTS) $(KIT_COPY)/kit.done
-PLACE_INPUTS := $(addprefix flow/,io.tcl scan_stitch.tcl scan_enable.tcl tie_padding.tcl report_place.tcl \
+PLACE_INPUTS := $(addprefix flow/,io.tcl capture_place.tcl scan_stitch.tcl scan_enable.tcl tie_padding.tcl report_place.tcl \
                 equivalence_netlist.tcl)
 CTS_INPUTS := constraints/shift.sdc flow/shift_mode.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clock.tcl flow/sweep_open_outputs.tcl flow/report_stage.tcl
 ROUTE_INPUTS := flow/shift_mode.tcl flow/global_route.tcl flow/route_repair.tcl flow/capture_trim.tcl flow/sram_clock.tcl flow/tie_padding.tcl flow/route_slew.tcl flow/sweep_open_outputs.tcl flow/antennas.tcl flow/antennas_route.tcl flow/report_stage.tcl flow/report_route.tcl

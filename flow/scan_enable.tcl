@@ -2,6 +2,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] capture_place.tcl]
+release_captures
+
 # Scan enable buffer tree, built on the global placement by bisection of the
 # loads. A leaf buffer drives up to 40 scan enable pins within 200 um (width
 # plus height). Each buffer above sits at the centre of its region and drives

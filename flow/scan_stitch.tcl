@@ -66,6 +66,9 @@ proc serpentine {insts stripes} {
     return $order
 }
 
+source [file join [file dirname [info script]] capture_place.tcl]
+place_captures
+
 # The read capture registers of an SRAM port are clocked late, behind their own
 # gate (sram_clock.tcl), so each scan path into them from an earlier-clocked
 # flop needs about that delay of hold padding in shift. The registers behind
@@ -112,6 +115,21 @@ proc gather {order} {
         }
     }
     return $result
+}
+
+# A chain that starts on a read capture register makes it the register of a
+# scan_in port, and its late clock then counts in the port skew, so the first
+# other flip-flop of the chain goes ahead of it.
+proc lead_off {body} {
+    set index 0
+    foreach inst $body {
+        if {![dict exists $::capture_groups $inst]} break
+        incr index
+    }
+    if {$index == 0 || $index >= [llength $body]} {
+        return $body
+    }
+    concat [list [lindex $body $index]] [lreplace $body $index $index]
 }
 
 # scan flip-flops by clock domain
@@ -405,7 +423,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$ordered eq ""} {
         utl::error FLW 735 "chain $chain has no flip-flop with a reset to end on"
     }
-    set body $ordered
+    set body [lead_off $ordered]
     foreach inst $body {
         [$inst findITerm SCD] connect $previous
         set previous [net_of $inst Q]
