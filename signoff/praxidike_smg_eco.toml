@@ -33,143 +33,121 @@ rcx = "build/eco/kit/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.ca
 start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
-    "_4611_",
-    "_4692_",
-    "_4763_",
-    "_4958_",
-    "_5312_",
-    "_5360_",
-    "clkbuf_1_0_0_core_clk",
-    "hold80725",
-    "load_slew74417",
-    "load_slew74437",
-    "load_slew74451",
-    "load_slew74461",
-    "load_slew74467",
-    "load_slew74492",
-    "load_slew74506",
-    "load_slew74507",
-    "load_slew74514",
-    "load_slew74595",
-    "load_slew74732",
-    "load_slew74873",
-    "load_slew75069",
-    "load_slew75075",
-    "load_slew75078",
-    "load_slew75082",
-    "load_slew75083",
-    "load_slew75122",
-    "load_slew75158",
-    "load_slew75159",
-    "load_slew75163",
-    "load_slew75164",
-    "load_slew75185",
-    "load_slew75202",
-    "load_slew75213",
-    "load_slew75364",
-    "load_slew75734",
-    "load_slew75806",
-    "load_slew75812",
-    "load_slew75821",
-    "load_slew75850",
-    "load_slew76125",
-    "load_slew76337",
-    "load_slew76339",
-    "load_slew76542",
-    "load_slew76547",
-    "load_slew76720",
-    "load_slew76749",
-    "load_slew76872",
-    "load_slew76955",
-    "load_slew77016",
-    "load_slew77017",
-    "load_slew77031",
-    "load_slew77143",
-    "load_slew77353",
-    "load_slew77740",
-    "load_slew77759",
-    "load_slew77958",
-    "load_slew78210",
-    "load_slew78226",
+    "_4953_",
+    "_5316_",
+    "_5354_",
+    "_5358_",
+    "clkbuf_0_u_colbank_2__u_mem__068_",
+    "load_slew74495",
+    "load_slew74498",
+    "load_slew74545",
+    "load_slew74557",
+    "load_slew74561",
+    "load_slew74567",
+    "load_slew74578",
+    "load_slew74582",
+    "load_slew74598",
+    "load_slew74625",
+    "load_slew74635",
+    "load_slew74637",
+    "load_slew74672",
+    "load_slew74758",
+    "load_slew74776",
+    "load_slew74786",
+    "load_slew75004",
+    "load_slew75117",
+    "load_slew75146",
+    "load_slew75169",
+    "load_slew75194",
+    "load_slew75195",
+    "load_slew75285",
+    "load_slew75353",
+    "load_slew75380",
+    "load_slew75467",
+    "load_slew75469",
+    "load_slew75555",
+    "load_slew75566",
+    "load_slew75578",
+    "load_slew75712",
+    "load_slew75767",
+    "load_slew75770",
+    "load_slew75813",
+    "load_slew75964",
+    "load_slew76007",
+    "load_slew76100",
+    "load_slew76182",
+    "load_slew76194",
+    "load_slew76201",
+    "load_slew76327",
+    "load_slew76572",
+    "load_slew76587",
+    "load_slew76728",
+    "load_slew76759",
+    "load_slew76816",
+    "load_slew76945",
+    "load_slew76946",
+    "load_slew77011",
+    "load_slew77048",
+    "load_slew77049",
+    "load_slew77055",
+    "load_slew77132",
+    "load_slew77164",
+    "load_slew77277",
+    "load_slew77342",
+    "load_slew77409",
+    "load_slew77612",
+    "load_slew77621",
+    "load_slew77702",
+    "load_slew77775",
+    "load_slew77800",
+    "load_slew77854",
+    "load_slew78152",
     "load_slew78272",
-    "load_slew78441",
-    "load_slew78508",
-    "load_slew78578",
-    "load_slew78589",
-    "load_slew78848",
-    "load_slew79051",
-    "load_slew79152",
-    "load_slew79231",
-    "load_slew79233",
-    "load_slew79310",
-    "load_slew79320",
-    "load_slew79435",
-    "load_slew80236",
-    "load_slew81091",
-    "max_cap76433",
-    "max_cap76435",
-    "max_cap76449",
-    "max_cap76457",
-    "max_cap76480",
-    "scan_en_tree_31",
-    "scan_en_tree_52",
-    "sram_capture_delay10079859",
-    "sram_capture_delay10179860",
-    "sram_capture_delay11479873",
-    "sram_capture_delay11579874",
-    "sram_capture_delay11679875",
-    "sram_capture_delay13279891",
-    "sram_capture_delay13379892",
-    "sram_capture_delay13479893",
-    "sram_capture_delay14379902",
-    "sram_capture_delay1479773",
-    "sram_capture_delay1579774",
-    "sram_capture_delay16379922",
-    "sram_capture_delay16479923",
-    "sram_capture_delay16579924",
-    "sram_capture_delay18179940",
-    "sram_capture_delay18279941",
-    "sram_capture_delay18379942",
-    "sram_capture_delay19579954",
-    "sram_capture_delay20579964",
-    "sram_capture_delay20679965",
-    "sram_capture_delay22879987",
-    "sram_capture_delay22979988",
-    "sram_capture_delay23079989",
-    "sram_capture_delay3179790",
-    "sram_capture_delay3279791",
-    "sram_capture_delay4879807",
-    "sram_capture_delay4979808",
-    "sram_capture_delay5079809",
-    "sram_capture_delay6979828",
-    "sram_capture_delay7079829",
-    "sram_capture_delay7179830",
-    "sram_capture_delay7279831",
-    "sram_capture_delay7379832",
-    "sram_capture_delay8779846",
-    "sram_capture_delay8879847",
-    "sram_capture_delay9979858",
-    "u_band._1834_",
-    "u_band_i_u_write_clock_gate_u_cell_early079735",
-    "u_band_q_u_write_clock_gate_u_cell_early079741",
-    "u_bfp._1301_",
-    "u_chest_u_read_clock_gate_u_cell_early079747",
-    "u_chest_u_write_clock_gate_u_cell_early079744",
-    "u_colbank[4].u_mem.port0_write_data_q[7]$_DFF_P_",
-    "u_colbank[5].u_mem.port0_write_data_q[20]$_DFF_P_",
-    "u_lane[0].u_mac._2056_",
-    "u_lane[0].u_mac._3517_",
-    "u_lane[0].u_mac._3680_",
-    "u_lane[1].u_mac._2345_",
-    "u_lane[3].u_mac._2078_",
-    "u_lane[4].u_mac._2274_",
-    "u_lane[4].u_mac._2275_",
-    "u_regs._0767_",
-    "u_ring._0488_",
-    "u_ring._0496_",
-    "u_stager._1275_",
-    "u_stager._1367_",
-    "u_stager._1504_",
+    "load_slew78548",
+    "load_slew78570",
+    "load_slew78692",
+    "load_slew78964",
+    "load_slew80006",
+    "load_slew80051",
+    "load_slew80058",
+    "load_slew81261",
+    "load_slew81278",
+    "load_slew81352",
+    "sram_capture_delay10079836",
+    "sram_capture_delay1082496",
+    "sram_capture_delay1282498",
+    "sram_capture_delay1482500",
+    "sram_capture_delay15179887",
+    "sram_capture_delay17679912",
+    "sram_capture_delay182487",
+    "sram_capture_delay20279938",
+    "sram_capture_delay382489",
+    "sram_capture_delay4879784",
+    "sram_capture_delay582491",
+    "sram_capture_delay7579811",
+    "sram_capture_delay7679812",
+    "sram_capture_delay882494",
+    "u_band._2279_",
+    "u_band._2825_",
+    "u_band_i_u_write_clock_gate_u_cell_early079719",
+    "u_band_q_u_write_clock_gate_u_cell_early079723",
+    "u_bfp._1517_",
+    "u_chest_u_write_clock_gate_u_cell_early079725",
+    "u_colbank[1].u_mem.port0_write_data_q[18]$_DFF_P_",
+    "u_colbank[2].u_mem.port0_write_data_q[17]$_DFF_P_",
+    "u_colbank[2].u_mem.port0_write_data_q[7]$_DFF_P_",
+    "u_colbank_0__u_mem_u_port0_clock_gate_u_cell_early079729",
+    "u_colbank_1__u_mem_u_port0_clock_gate_u_cell_early079732",
+    "u_colbank_4__u_mem_u_port0_clock_gate_u_cell_early079735",
+    "u_lane[0].u_mac._2117_",
+    "u_lane[1].u_mac._2916_",
+    "u_lane[3].u_mac._2475_",
+    "u_lane[4].u_mac._2961_",
+    "u_lane[4].u_mac.u_datapath_gate._02_",
+    "u_regs._0822_",
+    "u_ring._0387_",
+    "u_seq._1169_",
+    "u_seq._1236_",
 ]
 reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
 
