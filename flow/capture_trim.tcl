@@ -26,7 +26,10 @@ proc cell_states {block} {
     return $states
 }
 
-proc capture_trim {} {
+# One round: the changed cells move in legalization while the rest are
+# locked, and the nets on their pins before and after are routed again.
+# Returns the count of cells added, changed or taken out.
+proc capture_trim_round {round} {
     set block [ord::get_db_block]
     foreach corner {slow fast} rules [list $::env(ROUTE_RC_RULES) $::env(ROUTE_FAST_RC_RULES)] {
         extract_parasitics -ext_model_file $rules
@@ -66,12 +69,11 @@ proc capture_trim {} {
             dict set nets $net 1
         }
     }
-    utl::info FLW 824 "[llength $changed] cells added or changed, $removed taken out"
+    utl::info FLW 824 "round $round: [llength $changed] cells added or changed, $removed taken out"
     if {![llength $changed] && !$removed} {
-        return
+        return 0
     }
 
-    # Only the new and changed cells may move in legalization.
     global_route -start_incremental
     set locked {}
     foreach inst [$block getInsts] {
@@ -96,5 +98,18 @@ proc capture_trim {} {
     }
     global_route -end_incremental
     detailed_route {*}$::all_args
-    utl::info FLW 825 "wires of $destroyed nets routed again"
+    utl::info FLW 825 "round $round: wires of $destroyed nets routed again"
+    expr {[llength $changed] + $removed}
+}
+
+# A buffer taken out or put in times on wires extracted before the change, and
+# the routed result differed by up to 0.07 ns at ss from that estimate, so the
+# rounds go on until one changes nothing.
+proc capture_trim {} {
+    for {set round 1} {$round <= $::env(CAPTURE_TRIM_ROUNDS)} {incr round} {
+        if {![capture_trim_round $round]} {
+            return
+        }
+    }
+    utl::warn FLW 829 "the read captures still changed in round $::env(CAPTURE_TRIM_ROUNDS)"
 }

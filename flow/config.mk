@@ -108,6 +108,7 @@ export SRAM_CAPTURE_SLEW = 0.35
 # (capture_trim.tcl).
 export SRAM_INPUT_HOLD = 0.07
 export SRAM_INPUT_HOLD_BUFFER = sky130_fd_sc_hd__buf_1
+export CAPTURE_TRIM_ROUNDS = 3
 
 # repair, at both corners
 # Hold is repaired with 0.1 ns in hand, which the extracted wires of the fast

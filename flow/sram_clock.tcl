@@ -411,19 +411,30 @@ proc remove_delay_buffer {buffer} {
     odb::dbNet_destroy $output
 }
 
+# a buffer's delay of the rising clock at the slow and at the fast corner
+proc buffer_delays {buffer} {
+    set input [get_pins "[$buffer getName]/A"]
+    set output [get_pins "[$buffer getName]/X"]
+    list [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}] \
+        [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+}
+
 # The buffer ahead of the one at the gate comes out, or that one where it is
 # the only one.
-proc undelay_gate {gate} {
+proc removable_buffer {gate} {
     set last [gate_delay_buffer $gate]
     if {$last eq ""} {
         utl::error FLW 820 "no delay buffer ahead of [$gate getName]"
     }
     set upstream [net_driver [[$last findITerm A] getNet]]
     if {$upstream ne "" && [string match sram_capture_delay* [[$upstream getInst] getName]]} {
-        remove_delay_buffer [$upstream getInst]
-    } else {
-        remove_delay_buffer $last
+        return [$upstream getInst]
     }
+    return $last
+}
+
+proc undelay_gate {gate} {
+    remove_delay_buffer [removable_buffer $gate]
 }
 
 # The buffer at the gate drives the wire from the tree's area to the gate. It
@@ -521,15 +532,17 @@ proc balance_capture {sram port figures gate registers} {
     # A capture already delayed, as the ECO finds the frozen layout's, first
     # loses buffers while it holds too little past the precharge at ff, or
     # lies past the middle of the window at ss.
+    # The margins without a buffer come from its own delay at each corner,
+    # since a net that lost a pin times on wires extracted before the change.
     set removed 0
-    while {[string match sram_capture_delay* [[[net_driver [[$gate findITerm CLK] getNet]] getInst] getName]]} {
+    while {[gate_delay_buffer $gate] ne ""} {
         if {$ff_margin >= $fast_guard && $ss_margin >= $read_margin} break
+        lassign [buffer_delays [removable_buffer $gate]] slow_delay fast_delay
+        set next_read [expr {$read_margin - $slow_delay}]
+        set next_ss [expr {$ss_margin + $slow_delay}]
+        set next_ff [expr {$ff_margin + $fast_delay}]
+        if {$ff_margin >= $fast_guard && min($next_read, $next_ss) <= min($read_margin, $ss_margin)} break
         undelay_gate $gate
-        lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
-        if {$ff_margin >= $fast_guard && min($next_read, $next_ss) <= min($read_margin, $ss_margin)} {
-            delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
-            break
-        }
         lassign [list $next_read $next_ss $next_ff] read_margin ss_margin ff_margin
         incr removed
     }
@@ -543,11 +556,23 @@ proc balance_capture {sram port figures gate registers} {
             utl::warn FLW 813 "[$gate getName]: $count buffers leave a read margin of [format %.3f $read_margin] ns"
             break
         }
-        delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
-        lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
-        if {$next_ff < $fast_guard || min($next_read, $next_ss) <= min($read_margin, $ss_margin)} {
-            undelay_gate $gate
-            break
+        # with buffers in place, one more is taken to delay as much as the
+        # one ahead of the gate's buffer
+        set chained [expr {[gate_delay_buffer $gate] ne ""}]
+        if {$chained} {
+            lassign [buffer_delays [removable_buffer $gate]] slow_delay fast_delay
+            set next_read [expr {$read_margin + $slow_delay}]
+            set next_ss [expr {$ss_margin - $slow_delay}]
+            set next_ff [expr {$ff_margin - $fast_delay}]
+            if {$next_ff < $fast_guard || min($next_read, $next_ss) <= min($read_margin, $ss_margin)} break
+            delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
+        } else {
+            delay_gate $gate sram_capture_delay[incr ::sram_capture_serial]
+            lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
+            if {$next_ff < $fast_guard || min($next_read, $next_ss) <= min($read_margin, $ss_margin)} {
+                undelay_gate $gate
+                break
+            }
         }
         set followers {}
         if {[own_setup $registers] < $guard} {
@@ -556,7 +581,9 @@ proc balance_capture {sram port figures gate registers} {
                 undelay_gate $gate
                 break
             }
-            lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
+            if {!$chained} {
+                lassign [capture_margins $sram $port {*}$figures] next_read next_ss next_ff
+            }
         }
         if {$next_read <= $read_margin} {
             # on wires still extracted before the change, a net that lost or
@@ -651,6 +678,15 @@ proc sram_capture_delay {} {
                 utl::info FLW 816 "$name: $buffers buffers carried on"
                 incr total $buffers
             }
+        }
+    }
+    # the gates that the delay was carried on to, whose last buffer drives the
+    # wire to the gate too
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$inst findITerm GCLK] eq "NULL"} continue
+        if {[gate_delay_buffer $inst] ne ""} {
+            size_gate_buffer $inst
         }
     }
     utl::info FLW 812 "$total buffers added to delay the SRAM read captures"
