@@ -34,120 +34,103 @@ start = "build/final/praxidike_smg.def"
 keep = ["ports", "pins", "outline", "placement", "logic"]
 except = [
     "_4953_",
-    "_5316_",
     "_5354_",
-    "_5358_",
     "clkbuf_0_u_colbank_2__u_mem__068_",
+    "hold80442",
     "load_slew74495",
+    "load_slew74496",
     "load_slew74498",
+    "load_slew74516",
     "load_slew74545",
     "load_slew74557",
-    "load_slew74561",
-    "load_slew74567",
-    "load_slew74578",
     "load_slew74582",
     "load_slew74598",
     "load_slew74625",
-    "load_slew74635",
-    "load_slew74637",
-    "load_slew74672",
-    "load_slew74758",
     "load_slew74776",
     "load_slew74786",
     "load_slew75004",
-    "load_slew75117",
+    "load_slew75102",
     "load_slew75146",
     "load_slew75169",
-    "load_slew75194",
-    "load_slew75195",
+    "load_slew75178",
     "load_slew75285",
     "load_slew75353",
-    "load_slew75380",
     "load_slew75467",
     "load_slew75469",
-    "load_slew75555",
-    "load_slew75566",
-    "load_slew75578",
-    "load_slew75712",
-    "load_slew75767",
-    "load_slew75770",
+    "load_slew75561",
+    "load_slew75573",
+    "load_slew75807",
     "load_slew75813",
-    "load_slew75964",
+    "load_slew75817",
     "load_slew76007",
-    "load_slew76100",
     "load_slew76182",
-    "load_slew76194",
-    "load_slew76201",
-    "load_slew76327",
-    "load_slew76572",
+    "load_slew76229",
     "load_slew76587",
+    "load_slew76601",
     "load_slew76728",
-    "load_slew76759",
     "load_slew76816",
+    "load_slew76845",
     "load_slew76945",
-    "load_slew76946",
-    "load_slew77011",
-    "load_slew77048",
     "load_slew77049",
-    "load_slew77055",
     "load_slew77132",
     "load_slew77164",
     "load_slew77277",
-    "load_slew77342",
     "load_slew77409",
+    "load_slew77533",
     "load_slew77612",
-    "load_slew77621",
     "load_slew77702",
     "load_slew77775",
     "load_slew77800",
+    "load_slew77822",
     "load_slew77854",
-    "load_slew78152",
     "load_slew78272",
     "load_slew78548",
     "load_slew78570",
-    "load_slew78692",
+    "load_slew78853",
     "load_slew78964",
-    "load_slew80006",
-    "load_slew80051",
-    "load_slew80058",
-    "load_slew81261",
-    "load_slew81278",
-    "load_slew81352",
-    "sram_capture_delay10079836",
-    "sram_capture_delay1082496",
-    "sram_capture_delay1282498",
-    "sram_capture_delay1482500",
-    "sram_capture_delay15179887",
-    "sram_capture_delay17679912",
-    "sram_capture_delay182487",
-    "sram_capture_delay20279938",
-    "sram_capture_delay382489",
-    "sram_capture_delay4879784",
-    "sram_capture_delay582491",
-    "sram_capture_delay7579811",
-    "sram_capture_delay7679812",
-    "sram_capture_delay882494",
+    "load_slew79309",
+    "load_slew79950",
+    "load_slew79960",
+    "load_slew79981",
+    "load_slew80003",
+    "load_slew80009",
+    "load_slew80062",
+    "load_slew80808",
+    "load_slew81385",
+    "sram_capture_delay10879844",
+    "sram_capture_delay13479870",
+    "sram_capture_delay1379749",
+    "sram_capture_delay15579891",
+    "sram_capture_delay16879904",
+    "sram_capture_delay181861",
+    "sram_capture_delay181871",
+    "sram_capture_delay4079776",
+    "sram_capture_delay4179777",
+    "sram_capture_delay7779813",
+    "sram_capture_delay8679822",
     "u_band._2279_",
     "u_band._2825_",
     "u_band_i_u_write_clock_gate_u_cell_early079719",
     "u_band_q_u_write_clock_gate_u_cell_early079723",
     "u_bfp._1517_",
     "u_chest_u_write_clock_gate_u_cell_early079725",
-    "u_colbank[1].u_mem.port0_write_data_q[18]$_DFF_P_",
     "u_colbank[2].u_mem.port0_write_data_q[17]$_DFF_P_",
-    "u_colbank[2].u_mem.port0_write_data_q[7]$_DFF_P_",
     "u_colbank_0__u_mem_u_port0_clock_gate_u_cell_early079729",
     "u_colbank_1__u_mem_u_port0_clock_gate_u_cell_early079732",
     "u_colbank_4__u_mem_u_port0_clock_gate_u_cell_early079735",
-    "u_lane[0].u_mac._2117_",
+    "u_lane[1].u_mac._2484_",
     "u_lane[1].u_mac._2916_",
+    "u_lane[3].u_mac._2291_",
     "u_lane[3].u_mac._2475_",
-    "u_lane[4].u_mac._2961_",
+    "u_lane[3].u_mac._2582_",
+    "u_lane[3].u_mac.u_datapath_gate._02_",
+    "u_lane[4].u_mac._2192_",
     "u_lane[4].u_mac.u_datapath_gate._02_",
     "u_regs._0822_",
     "u_ring._0387_",
     "u_seq._1169_",
     "u_seq._1236_",
+    "u_stager.g_buffer[1].g_sample[28].value[18]$_DFF_P_",
 ]
 reason = "These cells were resized by the ECO where the larger cell did not fit its old sites. Legalization moved each by at most 6.9 um (Manhattan) while every unchanged cell was locked."
 
