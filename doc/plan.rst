@@ -806,34 +806,57 @@ macro's simulated figures for that port, the same that ``make sram-margins`` tak
 buffer stays only where it raises the lesser of the read margin at ss and the hold past
 the precharge at ss, leaves 0.3 ns of hold past the precharge at ff, and leaves 0.15 ns
 of setup on the capture registers' own paths at ss. The capture therefore stops near
-the middle of the window at ss, or earlier where the fast corner bounds it. The step
-works on the placement's parasitics, from which the routed margins differed by up to
-0.3 ns in run 027, so the middle is found only to that accuracy.
+the middle of the window at ss, or earlier where the fast corner bounds it. The
+macro's edge at ss is read from the slow corner's arrival report, because a session
+with both corners gives a pin's early arrival as a property at the fast corner only.
+
+All bits of a port share one capture clock, so the window holds only if their data
+paths are short and alike. The capture registers are therefore placed at the macro.
+flow/capture_place.tcl puts each capture flip-flop beside its ``dout`` pin, just
+outside the halo, before the scan chains are stitched, holds it there through global
+placement and lets detailed placement legalize it. Left to the placer, the registers
+followed their loads up to 1.5 mm from the macro, the repairs put up to three buffers on
+a data net, and the bits of one port reached their registers up to 1 ns apart at ss, a
+loss of as much from the window (run 029). In run 032 every capture register lies
+within 30 um of its pin, or 103 um on the two ports next to the estimate memory, and no
+data net has a buffer.
 
 The band update's adder takes the captured words in the next cycle. Where a buffer
 leaves it short, the gates of the registers that it reaches (the memory wrappers'
 write data and the accumulator's written word) get a buffer each, and so on for up to
-three steps, as long as every register so moved keeps 0.15 ns on its own paths. A
-session with both corners gives a pin's early arrival at ff only, so the macro's edge
-at ss is taken from its ``dout`` arrival less the view's clock-to-``dout`` delay at
-ff.
+three steps, as long as every register so moved keeps 0.15 ns on its own paths.
+
+The clock tree stage works on the placement's parasitics, from which the routed
+margins differed by up to 0.3 ns (run 029). After detailed routing flow/capture_trim.tcl
+extracts the layout at both corners and balances every port again on the routed wires.
+A capture past the middle of its window at ss, or under 0.3 ns past the precharge at
+ff, loses buffers, and one short of the middle gains them. Each step is timed by the
+delay of the buffer ahead of the gate's own on the extraction, since a net that lost
+or gained a pin times on wires extracted before the change. SRAM input pins under
+0.07 ns of hold at the fast corner get a buf_1 each beside their register, which keeps
+the 0.04 ns that ``make sram-margins`` holds. The changed cells are legalized with the
+rest locked and their nets routed again, and the rounds repeat on a fresh extraction
+until one changes nothing, three at most. Metal fill, which comes later, moves the
+margins at ss by up to 0.025 ns.
 
 The capture registers of a port follow one another in their scan chain
 (flow/scan_stitch.tcl), so that only the first of them takes a shift path from an
 earlier-clocked flop and needs hold padding for the delay. Without that the hold repair
-added about 1,600 buffers more, and the layout ended at 51.2% of the core. Where such a
-group starts a chain, its first register takes ``scan_in`` and counts as a port
-register, whose clock sign-off holds within 0.5 ns of the port registers' mean. In run
-029 one chain does (chain 3), and sign-off's port skew fails on it. The buffers stand
-beside the driver of the gate's clock, so that they keep out of the channels at the
-macros' corners, and the last of them drives the wire to the gate, which reaches 0.650
-and 0.586 ns of slew at ss on two gates (0.801 ns on one after the ECO). Both are open.
+added about 1,600 buffers more, and the layout ended at 51.2% of the core. A capture
+register on ``scan_in`` would count as a port register, whose clock sign-off holds
+within 0.5 ns of the port registers' mean, so where a group would start a chain the
+first other flip-flop of the chain goes ahead of it. The buffers stand beside the
+driver of the gate's clock, so that they keep out of the channels at the macros'
+corners. New buffers go in ahead of the one at the gate, which drives the wire to the
+gate and is sized up while the gate's clock pin sees more than 0.35 ns at ss, and the
+gates that the delay is carried on to are treated the same.
 
-In run 029 the flow put 216 buffers ahead of the 15 capture gates, 8 to 22 a gate, and
-two on the band's write stage. Hold into the macro pins keeps 0.673 ns at ss and
-0.034 ns at ff, against needs of 0.24 and 0.04 ns, so the own check misses at ff by
-6 ps. The ECO takes out capture buffers where the update's figures leave less than the
-guard at ff, 32 in run 029, and balances the rest again (section ECO).
+In run 032 the clock tree stage put 179 buffers ahead of the 15 capture gates, 7 to 15
+a gate, and the routed trim took 16 of them out and put one in over its first two
+rounds, with six hold buffers at the SRAM inputs. Hold into the macro pins keeps
+0.837 ns at ss and 0.072 ns at ff, against needs of 0.24 and 0.04 ns. The ECO takes out
+capture buffers where the update's figures leave less than 0.32 ns past the precharge
+at ff, 11 in run 032, and balances the rest again (section Sizes and margins).
 
 Clock tree
 ~~~~~~~~~~
@@ -969,31 +992,33 @@ closes 3.29 ns after it on the 32x256 macro's port 0 (the read of 7.919 ns less 
 half period, and the fastest precharge with wires, 3.458 ns), and opens 1.54 ns and
 closes 3.12 ns after it on port 1. The capture register's setup and hold, the 0.4 ns
 of setup uncertainty and the variation of the clock paths between the macro and the
-register must fit in it, and they fill most of it. The flow clocks each capture later
-by the port's share of that window (section Read capture clocks). With the capture
-there, the read margin and the hold past the precharge at ss add up to -0.83 to +0.33
-ns over the 15 read ports (``make sram-margins``, run 029), and the sum falls by about
-0.1 ns for each ns of delay, since the variation grows with the clock paths. So the two
-cannot both be met at ss on most ports, whatever the clocking, and the read at ss is a
-listed miss. In run 029 ten of the 15 ports miss, by up to 0.630 ns on port 0 of the
-second column bank, and the captures miss the precharge at ss by up to 0.698 ns. At ff
-the wires slow the 32x256 macro's precharge from 1.29 to 1.66 ns (port 1) and from 1.35
-to 2.08 ns (port 0), and the captures keep 0.279 to 0.857 ns past it.
+register must fit in it, and they fill most of it. The 32x512 macro's port 1 leaves
+0.6 ns less (read 8.24 ns, precharge 3.281 ns). The flow clocks each capture later by
+the port's share of that window (section Read capture clocks). With the capture there,
+the read margin and the hold past the precharge at ss add up to -0.27 to +0.52 ns over
+the 15 read ports (``make sram-margins``, run 032), and the sum falls by about 0.1 ns
+for each ns of delay, since the variation grows with the clock paths. The column banks'
+12 ports meet both at ss, with at least 0.004 ns. The three 32x512 ports cannot meet
+both whatever the clocking, so the read at ss is a listed miss: in run 032 two of them
+miss the read, by up to 0.176 ns, and all three the precharge at ss, by up to 0.201 ns.
+At ff the wires slow the 32x256 macro's precharge from 1.29 to 1.66 ns (port 1) and
+from 1.35 to 2.08 ns (port 0), and the captures keep 0.462 to 0.910 ns past it.
 
 The ECO's extraction reads 8.718 ns on port 0 and precharges from 3.586 ns at ss, and
-from 1.667 ns at ff. The ECO keeps its 0.3 ns at ff by taking capture buffers out on
-the column banks' port 0, so there its read margin at ss falls to -2.187 ns (run 029),
-and the sums at ss are -2.14 to -0.39 ns. The 32x512 macro's figures are its own without wires
-scaled by the 32x256 macro's ratio on the same port, or the 32x256 macro's own where
-that is the earlier precharge, and are estimates like all of these. Its runs on the
-extraction would take about five hours. A read followed by a write, which the column
-banks' port 0 sees, is not simulated.
+from 1.667 ns at ff. The ECO keeps 0.32 ns at ff by taking capture buffers out on the
+column banks' port 0, so there its read margin at ss falls to -0.562 ns (run 032), and
+the sums at ss are -0.98 to -0.15 ns. The 32x512 macro's figures are its own without
+wires scaled by the 32x256 macro's ratio on the same port, or the 32x256 macro's own
+where that is the earlier precharge, and are estimates like all of these. Its runs on
+the extraction would take about five hours. A read followed by a write, which the
+column banks' port 0 sees, is not simulated.
 
 The late kit update raises the capacitance of met1 to met4, which the macros' wires
 use as much as the block's, so it reaches their reads too. An extraction with the
 update's capacitance gives the 32x256 macro's read at ss 8.718 ns, and the ECO
-version's check (``make eco-sram-margins``) takes it, and on the ECO of run 029 the
-read paths miss by up to 2.187 ns.
+version's check (``make eco-sram-margins``) takes it, and on the ECO of run 032 the
+read paths miss by up to 0.562 ns, and the captures the precharge at ss by up to
+0.539 ns.
 
 The view gives no precharge arc. ``dout`` changes after the rising edge that captures
 it, at least 1.58 ns later at ff with the wires and the variation (32x256, port 1). No
@@ -1040,9 +1065,10 @@ the pins, since the data pins reach the registers through short wires. The resis
 which the extraction leaves out, adds at most the clock net's lumped resistance times
 its capacitance, 0.098 ns. ``make sram-margins`` therefore holds 0.24 ns more than the
 0.44 ns at ss (0.351 + 0.125 + 0.098 + 0.056 + 0.05 - 0.44) and 0.04 ns at ff
-(0.214 + 0.055 + 0.098 + 0.056 + 0.05 - 0.44), rounded up. In run 029 the frozen
-version keeps 0.673 ns at ss and 0.034 ns at ff, 6 ps short of the need at ff, and the
-ECO version keeps 0.972 and 0.116 ns.
+(0.214 + 0.055 + 0.098 + 0.056 + 0.05 - 0.44), rounded up. The routed trim pads the
+pins that the extraction puts under 0.07 ns at ff (section Read capture clocks). In run
+032 the frozen version keeps 0.837 ns at ss and 0.072 ns at ff, and the ECO version
+1.040 and 0.135 ns.
 
 The late kit update bans the dlygate4sd, dlymetal6s and clkdlybuf4s families and the
 drive-1 a2111oi, o2111ai and a41oi cells, and raises wire capacitance on met1 to met4.
