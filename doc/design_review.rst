@@ -365,9 +365,10 @@ with the fix that followed.
        that ``make utilization`` allows.
      - high
      - The capture registers of a port follow one another in their scan chain, so only
-       the first takes a shift path from an earlier-clocked flop. The frozen layout ends
-       at 50.99%. The ECO version ends at 51.04%, a listed miss.
-     - ``make utilization`` and ``make eco-own-checks``, run 027
+       the first takes a shift path from an earlier-clocked flop. The frozen layout ended
+       at 50.99% and the ECO version at 51.04% in run 027, and at 50.90% and 50.95% in
+       run 032.
+     - ``make utilization`` and ``make eco-own-checks``, runs 027 and 032
    * - Capture at the middle
      - With the precharge at ff without wires, all 12 column-bank ports stopped at the
        ff guard, far from the middle of the window at ss (colbank[2] port 0: read
@@ -381,10 +382,12 @@ with the fix that followed.
      - The step balances on the placement's parasitics. Routed, one hold past the
        precharge at ff fell from 0.202 to 0.072 ns, and an earlier run routed to -0.069 ns.
      - medium
-     - The guard at ff is 0.3 ns, and the routed margins at ff are 0.365 ns and more
-       (frozen) and 0.313 ns and more (ECO). The read balance is found only to about
-       0.3 ns, which the plan says. No routed trim stage was written.
-     - ``make sram-margins``, ``make eco-sram-margins``, run 027
+     - After detailed routing the flow extracts the layout and balances every capture
+       again on the routed wires, in rounds until one changes nothing, with 0.3 ns at ff
+       (0.32 ns in the ECO). The capture registers stand at their data pins, so the bits
+       of a port arrive alike. Run 032's routed margins at ff are 0.462 ns and more
+       (frozen) and 0.324 ns and more (ECO).
+     - ``make sram-margins``, ``make eco-sram-margins``, runs 027 and 032
    * - ECO only adds buffers
      - Where the update's figures leave less than the guard at ff, the ECO could not take
        a frozen capture buffer out, and the check would fail at ff.

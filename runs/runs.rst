@@ -80,6 +80,13 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 030   6fdbf1c  sign-off  6, 41,217    +0.227  0     +0.057   0     0 markers  0      clean checkout, the same DEF
                          and 41,690   and     and   and                              files as 029: SIGNOFF OPEN
                                       +0.164  0     +0.095                           both, record passed
+031   4547e6b  GDS       6, 40,497    +0.139  0     +0.072   0     0 router   0      four attempts: captures at the
+      to                 (last of                                                    macros, trimmed on the routed
+      280d6de            four)                                                       wires; flow's timing and own
+                                                                                     SRAM check only
+032   f2d1e56  sign-off  6, 40,497    +0.286  0     +0.080   0     0 markers  0      clean checkout, --record:
+                         and 40,892   and     and   and                              SIGNOFF PASS both; own SRAM
+                                      +0.223  0     +0.098                           check open; 50.90%, 50.95%
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
@@ -98,9 +105,10 @@ both modes, on the layouts of runs 021 and 022; no layout run), and
 027-sram-read-window.rst (three attempts at the SRAM read at ss; the flow's own
 timing of attempt 1, sign-off's figures of the kept layout), and
 028-release-1.4-attempt.rst (the failed release run of that layout), and
-029-abandon-close-layout.rst (the layout of the mended sequencer, runs 029 and 030). Runs
+029-abandon-close-layout.rst (the layout of the mended sequencer, runs 029 and 030),
+and 031-capture-placement-and-routed-trim.rst (runs 031 and 032). Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
 is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of run
-029, written by the sign-off command's ``--record`` option, which the record
+032, written by the sign-off command's ``--record`` option, which the record
 check holds later runs to.
