@@ -92,8 +92,9 @@ export SRAM_CLOCK_TOP_LEVELS = 1
 export SRAM_CLOCK_SHARE_DISTANCE = 500
 # read capture registers clocked later by clock buffers ahead of their gates
 # (sram_clock.tcl)
-# The hold past the precharge at ff fell by up to 0.13 ns from these estimates to
-# the routed extraction, so it keeps 0.3 ns here.
+# The hold past the precharge at ff fell by up to 0.13 ns from the placement's
+# estimates to the routed extraction, so the clock tree stage keeps 0.3 ns, and the
+# routed trim (capture_trim.tcl) keeps the same.
 export SRAM_CAPTURE_BUFFER = sky130_fd_sc_hd__clkbuf_1
 export SRAM_CAPTURE_GUARD = 0.15
 export SRAM_CAPTURE_FAST_GUARD = 0.3
