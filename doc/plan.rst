@@ -852,7 +852,7 @@ gate and is sized up while the gate's clock pin sees more than 0.35 ns at ss, an
 gates that the delay is carried on to are treated the same.
 
 In run 032 the clock tree stage put 179 buffers ahead of the 15 capture gates, 7 to 15
-a gate, and the routed trim took 16 of them out and put one in over its first two
+a gate, and the routed trim took 16 of them out and put two in over its first two
 rounds, with six hold buffers at the SRAM inputs. Hold into the macro pins keeps
 0.837 ns at ss and 0.072 ns at ff, against needs of 0.24 and 0.04 ns. The ECO takes out
 capture buffers where the update's figures leave less than 0.32 ns past the precharge
