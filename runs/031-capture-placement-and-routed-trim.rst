@@ -136,7 +136,7 @@ Before and after
 Figure                                      Run 028      Run 029      Run 032
 =========================================== ============ ============ ============
 hold into the SRAM inputs at ff, frozen     +0.063       +0.034       +0.072
-hold into the SRAM inputs at ff, ECO        not stated   +0.116       +0.135
+hold into the SRAM inputs at ff, ECO        +0.145       +0.116       +0.135
 SRAM read at ss, frozen                     -0.604,      -0.630,      -0.176,
                                             14 of 15     10 of 15     2 of 15
                                             ports short  ports short  ports short
@@ -154,8 +154,8 @@ setup at ss, sign-off, frozen and ECO       +0.297,      +0.227,      +0.286,
                                             +0.189       +0.164       +0.223
 hold at ff, sign-off, frozen and ECO        +0.082,      +0.057,      +0.080,
                                             +0.095       +0.095       +0.098
-hold core to ring in shift at ff, own,      not stated   +0.132,      +0.077,
-frozen and ECO                                           +0.194       +0.167
+hold core to ring in shift at ff, own,      +0.067,      +0.132,      +0.077,
+frozen and ECO                              +0.174       +0.194       +0.167
 power, frozen and ECO (mW)                  75.32,       74.44,       73.83,
                                             76.50        75.61        74.97
 placed cells, frozen and ECO                41,210,      41,217,      40,497,
@@ -170,11 +170,12 @@ clock-pin slew at tt, frozen and ECO        103, 109 ps  113, 119 ps  128, 138 p
 Margins are in ns. Run 028's figures are those that the README gave at commit f419403
 (its slew and port skew from the release attempt of run 028, the rest from run 027 on
 the same layout). The hold between the clock domains in shift is the own extraction's
-figure from ``make hold-classes``. It fell in the frozen version from 0.132 to
-0.077 ns on the core's acknowledge into the ring's synchronizer, above the aim of
-0.05 ns, and rose from 0.246 to 0.372 ns from the ring to the core. The clock-pin slew
-at tt rose from 113 to 128 ps on a stager register, under the 150 ps limit. Neither
-depends on the read captures, and neither was worked on.
+figure from ``make hold-classes``. Against run 029 it fell in the frozen version from
+0.132 to 0.077 ns on the core's acknowledge into the ring's synchronizer, above the aim
+of 0.05 ns, and rose from 0.246 to 0.372 ns from the ring to the core; against run 028
+the first rose, from 0.067 ns. The clock-pin slew at tt rose from 113 to 128 ps on a
+stager register, under the 150 ps limit. Neither depends on the read captures, and
+neither was worked on.
 
 What stays open
 ---------------
