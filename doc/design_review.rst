@@ -43,8 +43,9 @@ derates, and the last nine from the review of the delayed SRAM read captures.
        drops and counts the pending transfer. The core side is never reset by the ring
        reset (see ring reset in the core domain). Both resets last at least 320 ns.
      - bench runs reset_core, reset_ring and reset_both (each reset alone in every cycle
-       of a ring read and write, access in the first cycle after release, both resets
-       from a random state)
+       of a ring read and write, access in the first cycle after release, a read frame
+       inside a longer core reset from every cycle of a write, both resets from a random
+       state)
    * - Core reset mid-slot and malformed input
      - After a core reset in mid-block the taps landed at the wrong index and the fixed
        antenna order waited for a block that never came. An early, doubled or missing

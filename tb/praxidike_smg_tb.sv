@@ -6,6 +6,7 @@ module praxidike_smg_tb;
   localparam real CORE_PERIOD_NS = 13.0208;
   localparam real RING_HALF_NS = 40.0;
   localparam real RESET_NS = 320.0;
+  localparam real LONG_RESET_NS = 1920.0;
   localparam int SLOT_GOAL = 38000;
   localparam int TAIL_GOAL = 7000;
 
@@ -976,6 +977,41 @@ module praxidike_smg_tb;
                        k, value, delta, earlier, ID_VALUE));
       wait_core(30);
     end
+    for (int k = 0; k < cycles; k++)
+      long_reset_in_write(k);
+  endtask
+
+  // A core reset clears the acknowledge, so the write's transfer is over well before the
+  // read frame's B2, thirteen ring edges after the write's B6 and inside the reset. The
+  // read must be counted in DROPS[7:0] and see BUSY = 0 whenever the reset fell.
+  task automatic long_reset_in_write(int k);
+    logic [31:0] drops_start;
+    logic [31:0] drops_end;
+    int reset_delta;
+    int busy_delta;
+    ring_read_value(REG_DROPS, drops_start);
+    @(posedge ring_clk);
+    bench.ring_push_frame(8'h00, bench.write_command(), REG_SCRAM1, 32'h3C00_0000 | 32'(k), 7, 0);
+    bench.ring_push_idle(10);
+    bench.ring_push_frame(8'h00, bench.read_command(), REG_ID, 32'(k), 7, 0);
+    bench.ring_push_idle(RING_GAP + 6);
+    #(RING_HALF_NS + 2.0 * RING_HALF_NS * k + 20.0);
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    #(LONG_RESET_NS);
+    core_rst_n = 1'b1;
+    ring_flush();
+    wait_ring(RING_BUSY_CLEAR + 4);
+    ring_read_value(REG_DROPS, drops_end);
+    reset_delta = int'(drops_end[7:0]) - int'(drops_start[7:0]);
+    busy_delta = int'(drops_end[15:8]) - int'(drops_start[15:8]);
+    $display("core reset of %0.0f ns from ring cycle %0d of a write, read inside it: reset drops %0d, busy drops %0d",
+             LONG_RESET_NS, k, reset_delta, busy_delta);
+    if (busy_delta != 0 || reset_delta < 1 || reset_delta > 2)
+      fail($sformatf("core reset from ring cycle %0d of a write: a read inside the reset gave %0d reset drops and %0d busy drops, expected 1 or 2 and 0",
+                     k, reset_delta, busy_delta));
+    wait_core(30);
   endtask
 
   task automatic ring_reset_matrix();
