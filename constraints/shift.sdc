@@ -27,9 +27,13 @@ set_timing_derate -early -cell_delay 0.70 [get_lib_cells */sky130_sram_2kbyte_1r
 # pins: the 0.05 ns of the other registers, plus a need of 0.334 ns less the
 # view's -0.056 ns. That covers tt and ff. make sram-margins adds the ss need,
 # the wires' clock delay and the resistance the extraction leaves out, and
-# holds the slack on the extraction to 0.24 ns at ss and 0.04 ns at ff.
+# holds the slack on the extraction to 0.24 ns at ss and 0.04 ns at ff. A
+# pin's uncertainty replaces its clock's for setup too, so the setup value is
+# given again.
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
-set_clock_uncertainty -hold 0.44 [get_pins -of_objects $sram_cells -filter "lib_pin_name =~ clk*"]
+set sram_clock_pins [get_pins -of_objects $sram_cells -filter "lib_pin_name =~ clk*"]
+set_clock_uncertainty -setup 0.4 $sram_clock_pins
+set_clock_uncertainty -hold 0.44 $sram_clock_pins
 
 # modes
 # scan shift: every scan flop takes its scan input, every clock gate is open,

@@ -1049,7 +1049,9 @@ place of 0.05 ns: the 0.05 ns of the other registers, plus a need of 0.334 ns le
 view's -0.056 ns. The largest need at tt and ff is 0.260 ns (the 32x512 chip select and
 mask at tt, upper ends; at ff at most 0.214 ns), which the 0.44 ns covers with 0.074 ns
 to spare. At ss the largest is 0.351 ns (the 32x512 data registers). The 32x256 macro's
-data and mask registers need less than that at every corner.
+data and mask registers need less than that at every corner. Because a pin's own
+uncertainty replaces its clock's for setup too, the constraints give the SRAM clock pins
+the 0.4 ns of setup uncertainty again.
 
 With the uncertainty alone the hold repairs took 2,238 buffers and 51.06% of the core,
 over the own check's 51% (run 020). The SRAM ports are clocked early instead (section
