@@ -87,6 +87,11 @@ Run   Commit   Stage     Lanes, cells WNS ns  TNS   Hold ns  Over- DRC        Ba
 032   f2d1e56  sign-off  6, 40,497    +0.286  0     +0.080   0     0 markers  0      clean checkout, --record:
                          and 40,892   and     and   and                              SIGNOFF PASS both; own SRAM
                                       +0.223  0     +0.098                           check open; 50.90%, 50.95%
+033   f7d68df  sign-off  6, 40,497    +0.286  0     +0.080   0     0 markers  0      setup uncertainty at the SRAM
+                         and 40,892   and     and   and                              clock pins; clean checkout,
+                                      +0.223  0     +0.098                           --record: SIGNOFF PASS both,
+                                                                                     figures as 032; own SRAM check
+                                                                                     open
 ===== ======== ========= ============ ======= ===== ======== ===== ========== ====== ==============================
 
 Records: 001-first-synthesis-and-lanes.rst (the lane count), 002-six-lane-floorplan.rst,
@@ -106,9 +111,10 @@ both modes, on the layouts of runs 021 and 022; no layout run), and
 timing of attempt 1, sign-off's figures of the kept layout), and
 028-release-1.4-attempt.rst (the failed release run of that layout), and
 029-abandon-close-layout.rst (the layout of the mended sequencer, runs 029 and 030),
-and 031-capture-placement-and-routed-trim.rst (runs 031 and 032). Runs
+and 031-capture-placement-and-routed-trim.rst (runs 031 and 032), and
+033-sram-pin-setup-uncertainty.rst. Runs
 003 to 005 are superseded by 007 and 008, whose layout differs only in the detailed
 routes of antenna nets. The timing of runs 003 and 004
-is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of run
-032, written by the sign-off command's ``--record`` option, which the record
-check holds later runs to.
+is sign-off's, on its own extraction. runs/signoff.csv holds the main figures of runs
+032 and 033, which are equal, written by the sign-off command's ``--record`` option,
+which the record check holds later runs to.
